@@ -79,7 +79,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.stamp $(SYNTH_LIBS) | $(REPORT_DIR) $
 	$(TIMED) env TMPDIR=/tmp $(YOSYS) $(LOG_DIR)/1_synth.log -c flow/synth.tcl
 
 $(STAMP_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v $(TECH_LEF) FORCE
-	$(STAMP) $@ -set "SCAN_SKIP=$(SCAN_SKIP)" flow/floorplan.tcl flow/open.tcl flow/config.mk \
+	$(STAMP) $@ -set "SCAN_SKIP=$(SCAN_SKIP)" -set "CORE_SIZE=$(CORE_SIZE)" flow/floorplan.tcl flow/open.tcl flow/config.mk \
 	    $(BUILD_DIR)/1_synth.v $(TECH_LEF)
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.stamp $(REPAIR_LIBS)

@@ -495,7 +495,11 @@ Fabric registers                      1        Register file, CE FIFO read side
 Each unit has a wake flop on the free clock whose value is the next cycle's
 enable of its root gate. The gate's clock pin sees the clock a full insertion
 delay before the leaf flop that launches the enable, so the enable path is
-limited to that flop and at most one gate.
+limited to that flop and at most one gate. The reset term of every core gate
+comes from a flop of its own (gate_rst), loaded from the reset pipeline like
+the reset copies, so that no enable crosses the domain's reset tree. The
+allocator gate ORs six flops (three wake flops, gate_rst and the two relayed
+reset terms) and so takes two gates.
 
 Flops that must capture a transfer while their unit is idle stay on the free
 clock, since a gate could not open in time. Their estimated count is below.
@@ -620,8 +624,15 @@ Core at 53 %                                   84,429
 
 With the 2.16 um margin of the floorplan script, a die 1.6 times as wide as it
 is tall is then 373.25 x 233.28 um (87,071 um2), with a core of 368.93 x
-228.96 um (84,470 um2). The floorplan script still sizes the die from the
-synthesized cell area, which gave 356.0 x 222.5 um in run 09.
+228.96 um (84,470 um2). The floorplan script takes this core (``CORE_SIZE``)
+in place of the estimate from the synthesized cell area, which gave 356.0 x
+222.5 um in run 09. Synthesis alone then fills about 48% of it.
+
+One RTL change was made after freeze. Run 10's clock-tree report gave the
+worst setup path as the core reset pipeline into the allocator's root gate,
+through the test-mode bypass and ten buffers of the domain's reset tree, more
+than the one gate of section 5. The core gates now take their reset term from
+the flop gate_rst (section 5).
 
 8.2 Regions
 -----------

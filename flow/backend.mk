@@ -35,10 +35,14 @@ export SETUP_REPAIR_PASSES ?= 0
 # the worst are repaired here and the rest waits for a balanced tree.
 export HOLD_BUFFER_PERCENT ?= 1
 
-# Global route fails above this overflow, in percent of the resource.
-# Each extra iteration took about two minutes on the first full-size tree.
+# Overflow above the limit, in percent of the resource, is reported and
+# carried into detailed routing, where sign-off's checks see what is left.
+# OVERFLOW_CONTINUE = 0 makes it stop the stage instead. Each extra iteration
+# took two to four minutes on the first full-size trees, and run 09 had not
+# converged after eleven, so the router gets 20.
 export OVERFLOW_LIMIT      ?= 0.1
-export GROUTE_ITERATIONS   ?= 50
+export OVERFLOW_CONTINUE   ?= 1
+export GROUTE_ITERATIONS   ?= 20
 
 export ROUTE_THREADS       ?= $(THREADS)
 export ROUTE_ITERATIONS    ?= 64
@@ -101,6 +105,7 @@ $(STAMP_DIR)/groute.stamp: $(BUILD_DIR)/5_1_cts.odb FORCE
 	    -set SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) -set SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) \
 	    -set HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
 	    -set OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) -set GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) \
+	    -set OVERFLOW_CONTINUE=$(OVERFLOW_CONTINUE) \
 	    -set SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
 	    -set CLOCK_LAYERS=$(CLOCK_LAYERS) flow/global_route.tcl flow/timing.tcl \
 	    flow/config.mk $(SDC_FILES) $(BUILD_DIR)/5_1_cts.odb

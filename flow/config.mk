@@ -52,6 +52,9 @@ export SITE           = asap7sc7p5t
 export TAP_CELL       = TAPCELL_ASAP7_75t_R
 export UTILIZATION    = 0.53
 export ASPECT         = 1.6
+# Core of the outline fixed at RTL freeze, width and height in um. Empty
+# sizes the die from the synthesized area instead.
+export CORE_SIZE     ?= 368.928 228.96
 export PLACE_DENSITY ?= 0.62
 # Timing-driven global placement reruns repair on all 130,000 cells at each
 # weighting point and took over an hour, so timing is repaired once after it.

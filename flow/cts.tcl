@@ -26,6 +26,7 @@ foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
 }
 
+set ::repair_shift_paths 1
 source flow/timing.tcl
 
 # The kit's clock wire estimate is 2.7 times the resistance of M5, on which

@@ -120,6 +120,19 @@ set core_height [snap [expr {$die_height - 2.0 * $margin}] 2.16]
 set die_height  [expr {$core_height + 2.0 * $margin}]
 set core_width  [snap [expr {$a * $die_height - 2.0 * $margin}] 0.432]
 set die_width   [expr {$core_width + 2.0 * $margin}]
+puts [format "floorplan: %.3f x %.3f um die from the synthesized area" $die_width $die_height]
+
+# The outline fixed at RTL freeze replaces the estimate. It was sized from the
+# cell area after placement and hold repair, which synthesis does not see.
+if {$::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+    if {abs([snap $core_height 2.16] - $core_height) > 1e-6 || abs([snap $core_width 0.432] - $core_width) > 1e-6} {
+        error "floorplan: CORE_SIZE $::env(CORE_SIZE) is off the 0.432 x 2.16 um grid"
+    }
+    set die_width  [expr {$core_width + 2.0 * $margin}]
+    set die_height [expr {$core_height + 2.0 * $margin}]
+    puts [format "floorplan: %.3f x %.3f um die, the outline fixed at freeze" $die_width $die_height]
+}
 
 set core_x0 $margin
 set core_y0 $margin

@@ -25,6 +25,7 @@ foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
 }
 
 set ::clock_tree_built 1
+set ::repair_shift_paths 1
 source flow/timing.tcl
 set_wire_rc -clock -layer M5
 
@@ -105,10 +106,20 @@ puts $handle [format "%-28s %12.4f" "overflow (% of resource)" $overflow_pct]
 close $handle
 puts [exec cat $reports/5_2_groute_overflow.txt]
 
+# Overflow above the limit stops the stage unless OVERFLOW_CONTINUE is 1, in
+# which case the detailed router takes the congestion and sign-off's routing
+# and DRC checks judge the result.
 if {$overflow_pct > $::env(OVERFLOW_LIMIT)} {
-    write_db $build/5_2_groute_failed.odb
-    error "global_route: overflow of $overflow is [format %.4f $overflow_pct]% of the\
+    set message "global_route: overflow of $overflow is [format %.4f $overflow_pct]% of the\
         resource, over the limit of $::env(OVERFLOW_LIMIT)%"
+    if {!$::env(OVERFLOW_CONTINUE)} {
+        write_db $build/5_2_groute_failed.odb
+        error $message
+    }
+    puts "$message, carried into detailed routing"
+    set handle [open $reports/5_2_groute_overflow.txt a]
+    puts $handle "over the limit of $::env(OVERFLOW_LIMIT)%, carried into detailed routing"
+    close $handle
 }
 
 # ----------------------------------------------------------------------------

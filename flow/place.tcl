@@ -7,6 +7,7 @@ set reports $::env(REPORT_DIR)
 
 read_db $build/3_gpl.odb
 source flow/open.tcl
+set ::repair_shift_paths 1
 source flow/timing.tcl
 
 set block [ord::get_db_block]

@@ -15,6 +15,13 @@ if {$unmatched > 0} {
     error "timing: $unmatched objects in $::env(SDC_FUNC) match nothing"
 }
 
+# Repair stages leave scan_en free, so that repair buffers its net, which
+# reaches every scan flop, and hold repair sees the shift paths into SI as
+# well. Reports and views keep the mode's case analysis.
+if {[info exists ::repair_shift_paths]} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # The kit's RC script also names V7 and V8, which the trimmed stack lacks.
 set handle [open $::env(SET_RC) r]
 foreach line [split [read $handle] "\n"] {

@@ -170,6 +170,16 @@ module demux #(
     .rst         (store_rst)
   );
 
+  // The root gate enables take a reset copy of their own, with no test mode
+  // bypass, since SE holds the gates open in test mode. Each enable path is
+  // then a flop and one gate, two for the allocator's six terms, and stays off
+  // the domain's reset tree, whose buffers cost 400 ps of setup at the gates.
+  (* keep *) logic gate_rst;
+
+  always_ff @(posedge core_clk) begin
+    gate_rst <= core_rst_next;
+  end
+
   assign fabric_hold = fabric_rst | core_reset_in_fabric;
 
   // The core side of the register bridge also waits until the fabric side has
@@ -208,7 +218,7 @@ module demux #(
   for (genvar n = 0; n < 4; n++) begin : g_lane_gate
     clock_gate u_clock_gate (
       .clk       (core_clk),
-      .enable    (lane_wake[n] | core_rst),
+      .enable    (lane_wake[n] | gate_rst),
       .test_mode (test_mode),
       .gated_clk (lane_clk[n])
     );
@@ -218,7 +228,8 @@ module demux #(
   // bridge, which the fabric reset relay clears.
   clock_gate u_gate_alloc (
     .clk       (core_clk),
-    .enable    (alloc_wake | regs_wake | bridge_wake | core_hold),
+    .enable    (alloc_wake | regs_wake | bridge_wake | gate_rst | fabric_reset_in_core |
+                core_reset_returned),
     .test_mode (test_mode),
     .gated_clk (alloc_clk)
   );
@@ -226,7 +237,7 @@ module demux #(
   for (genvar c = 0; c < 4; c++) begin : g_channel_gate
     clock_gate u_clock_gate (
       .clk       (core_clk),
-      .enable    (channel_wake[c] | core_rst),
+      .enable    (channel_wake[c] | gate_rst),
       .test_mode (test_mode),
       .gated_clk (channel_clk[c])
     );
@@ -234,14 +245,14 @@ module demux #(
 
   clock_gate u_gate_path (
     .clk       (core_clk),
-    .enable    (path_wake | core_rst),
+    .enable    (path_wake | gate_rst),
     .test_mode (test_mode),
     .gated_clk (path_clk)
   );
 
   clock_gate u_gate_ce (
     .clk       (core_clk),
-    .enable    (ce_wake | ce_flush),
+    .enable    (ce_wake | gate_rst | fabric_reset_in_core),
     .test_mode (test_mode),
     .gated_clk (ce_clk)
   );

@@ -67,8 +67,21 @@ foreach inst [$start_block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set start_utilization [expr {100.0 * $start_area / $core_area}]
-verdict [expr {abs($start_utilization - 53.0) <= 1.0}] utilization \
-    [format "%.2f%% at floorplan (53 +- 1)" $start_utilization]
+
+# A core fixed at RTL freeze holds 53% of the area after placement and hold
+# repair, so synthesis alone fills less of it, but never more than 54%.
+set core_size [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : ""}]
+if {$core_size eq ""} {
+    verdict [expr {abs($start_utilization - 53.0) <= 1.0}] utilization \
+        [format "%.2f%% at floorplan (53 +- 1)" $start_utilization]
+} else {
+    lassign $core_size core_width core_height
+    verdict [expr {abs([um [$core dx]] - $core_width) < 0.001 && abs([um [$core dy]] - $core_height) < 0.001}] \
+        core [format "%.3f x %.3f um (fixed at freeze %.3f x %.3f)" [um [$core dx]] [um [$core dy]] \
+        $core_width $core_height]
+    verdict [expr {$start_utilization <= 54.0}] utilization \
+        [format "%.2f%% at floorplan (at most 54 in the fixed core)" $start_utilization]
+}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
