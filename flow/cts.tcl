@@ -376,6 +376,193 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Latency trim
+# ----------------------------------------------------------------------------
+
+# The builder balances the gated trees on their mean sink arrival, but its
+# delay buffers come out slower than it plans. On the trees of runs 10 and 11
+# each delay buffer on a clock path added 7 ps at the slow corner, so the
+# bank channels, behind 11 to 13 of them, ended 90 ps after the lane trees
+# that they were balanced to. Delay buffers are taken out of the late
+# branches against the median register arrival.
+proc clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [sta::Pin_vertices $pin] 0] rise max]
+    if {$path eq "NULL"} {
+        return 0.0
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+proc output_net {pin} {
+    return [get_nets -of_objects [get_pins -of_objects [sta::Pin_instance $pin] -filter "direction == output"]]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Each sink is listed in the cone of every buffer and gate above it.
+proc trace_clock {net above} {
+    foreach pin [get_pins -of_objects $net] {
+        if {![sta::Pin_is_load $pin]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [sta::Pin_instance $pin]]
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+            set index [llength $::sink_arrivals]
+            lappend ::sink_arrivals [clock_arrival $pin]
+            lappend ::sink_pins $pin
+            lappend ::sink_is_register [expr {![$master isBlock]}]
+            foreach node $above {
+                lappend ::cone($node) $index
+            }
+            continue
+        }
+        if {[string match delaybuf_* $name]} {
+            set sum 0.0
+            set loads [get_pins -of_objects [output_net $pin] -filter "direction == input"]
+            foreach load $loads {
+                set sum [expr {$sum + [clock_arrival $load]}]
+            }
+            lappend ::delay_buffers [list $name [expr {$sum / max(1, [llength $loads]) - [clock_arrival $pin]}] \
+                [llength $above]]
+        } elseif {[regexp {^(wire|max_length)\d+$} $name]} {
+            lappend ::repair_buffers $name
+        } elseif {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
+            continue
+        }
+        trace_clock [output_net $pin] [concat $above [list $name]]
+    }
+}
+
+proc trace_tree {} {
+    foreach name {sink_arrivals sink_pins sink_is_register delay_buffers repair_buffers} {
+        set ::$name {}
+    }
+    array unset ::cone
+    sta::find_timing
+    trace_clock [get_nets -of_objects [get_pins -of_objects $::root_instance -filter "direction == output"]] {}
+    set ::sink_shift [lrepeat [llength $::sink_arrivals] 0.0]
+    set registers {}
+    foreach arrival $::sink_arrivals is_register $::sink_is_register {
+        if {$is_register} {
+            lappend registers $arrival
+        }
+    }
+    set registers [lsort -real $registers]
+    return [list [lindex $registers 0] [lindex $registers [expr {[llength $registers] / 2}]] [lindex $registers end]]
+}
+
+proc cone_quantile {node fraction} {
+    set values {}
+    foreach index $::cone($node) {
+        lappend values [expr {[lindex $::sink_arrivals $index] + [lindex $::sink_shift $index]}]
+    }
+    set values [lsort -real $values]
+    return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+
+proc shift_cone {node delay} {
+    foreach index $::cone($node) {
+        lset ::sink_shift $index [expr {[lindex $::sink_shift $index] + $delay}]
+    }
+}
+
+estimate_parasitics -placement
+lassign [trace_tree] first target last
+set stages {}
+foreach entry $delay_buffers {
+    lappend stages [lindex $entry 1]
+}
+set stage_delay [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]]
+set tolerance   [expr {$stage_delay / 2}]
+puts [format "trim: registers %.1f to %.1f ps, median %.1f, %d delay buffers of %.1f ps" \
+    $first $last $target [llength $delay_buffers] $stage_delay]
+
+# Far sinks of a sparse gated tree get a wire repair buffer of their own,
+# which puts them up to 100 ps after the rest of their tree. Such a buffer is
+# fed from the input of the buffer in front of it, and put back unless the
+# latest sink below the buffer above that one gains half a stage. That cone
+# holds the siblings too, which a longer wire on their net can slow.
+set moved {}
+foreach name $repair_buffers {
+    set driver [driver_inst [[[$block findInst $name] findITerm A] getNet]]
+    if {[cone_quantile $name 0.5] - $target < $stage_delay || $driver eq "NULL"
+            || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set upper [driver_inst [[$driver findITerm A] getNet]]
+    if {$upper eq "NULL" || ![info exists cone([$upper getName])]} {
+        continue
+    }
+    set input [[$block findInst $name] findITerm A]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    lappend moved [list $name $old_net [$upper getName] [cone_quantile [$upper getName] 1.0]]
+}
+if {[llength $moved] > 0} {
+    estimate_parasitics -placement
+    sta::find_timing
+    set kept 0
+    foreach entry $moved {
+        lassign $entry name old_net upper before
+        set after 0.0
+        foreach index $cone($upper) {
+            set after [expr {max($after, [clock_arrival [lindex $sink_pins $index]])}]
+        }
+        if {$after > $before - $tolerance} {
+            set input [[$block findInst $name] findITerm A]
+            $input disconnect
+            $input connect $old_net
+        } else {
+            incr kept
+        }
+        puts [format "trim: %-12s fed one stage up, latest sink below %s %.1f ps, before %.1f" \
+            $name $upper $after $before]
+    }
+    estimate_parasitics -placement
+    puts "trim: [llength $moved] wire repair buffers fed one stage up, $kept kept"
+}
+
+trace_tree
+
+# A delay buffer goes when the earliest tenth of the sinks below it stays
+# within half a stage of the target.
+set removed {}
+foreach entry [lsort -integer -index 2 $delay_buffers] {
+    lassign $entry name stage
+    if {[cone_quantile $name 0.1] - $stage >= $target - $tolerance} {
+        shift_cone $name [expr {-$stage}]
+        lappend removed $name
+    }
+}
+
+foreach name $removed {
+    set inst [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+estimate_parasitics -placement
+puts "trim: [llength $removed] delay buffers removed"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------
 
