@@ -488,48 +488,83 @@ puts [format "trim: registers %.1f to %.1f ps, median %.1f, %d delay buffers of 
 
 # Far sinks of a sparse gated tree get a wire repair buffer of their own,
 # which puts them up to 100 ps after the rest of their tree. Such a buffer is
-# fed from the input of the buffer in front of it, and put back unless the
-# latest sink below the buffer above that one gains half a stage. That cone
-# holds the siblings too, which a longer wire on their net can slow.
+# fed instead from a net further up its own gated tree, the one whose driver
+# brings its sinks nearest the target without going early, wire aside. The
+# move is put back unless its sinks come half a stage closer to the target
+# while the latest sink of the whole gated tree gets no later.
+proc driver_arrival {net} {
+    set driver [get_cells [[driver_inst $net] getName]]
+    return [clock_arrival [get_pins -of_objects $driver -filter "direction == output"]]
+}
+
 set moved {}
 foreach name $repair_buffers {
-    set driver [driver_inst [[[$block findInst $name] findITerm A] getNet]]
-    if {[cone_quantile $name 0.5] - $target < $stage_delay || $driver eq "NULL"
-            || ![string match BUF* [[$driver getMaster] getName]]} {
-        continue
-    }
-    set upper [driver_inst [[$driver findITerm A] getNet]]
-    if {$upper eq "NULL" || ![info exists cone([$upper getName])]} {
+    set late [cone_quantile $name 0.5]
+    if {$late - $target < $stage_delay} {
         continue
     }
     set input [[$block findInst $name] findITerm A]
     set old_net [$input getNet]
+    set old_arrival [driver_arrival $old_net]
+    set best NULL
+    set best_error [expr {abs($late - $target) - $tolerance}]
+    set net $old_net
+    set top NULL
+    set early false
+    while {true} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set top [$driver getName]
+        if {![string match BUF* [[$driver getMaster] getName]] || [string match core_clk_* $top]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set predicted [expr {$late - $old_arrival + [driver_arrival $net]}]
+        if {$predicted < $target - $tolerance} {
+            set early true
+        }
+        if {!$early && abs($predicted - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($predicted - $target)}]
+        }
+    }
+    if {$best eq "NULL" || ![info exists cone($top)]} {
+        continue
+    }
     $input disconnect
-    $input connect [[$driver findITerm A] getNet]
-    lappend moved [list $name $old_net [$upper getName] [cone_quantile [$upper getName] 1.0]]
+    $input connect $best
+    lappend moved [list $name $old_net $late $top [cone_quantile $top 1.0] [[driver_inst $best] getName]]
 }
 if {[llength $moved] > 0} {
     estimate_parasitics -placement
     sta::find_timing
     set kept 0
     foreach entry $moved {
-        lassign $entry name old_net upper before
+        lassign $entry name old_net late top before feed
+        set arrivals {}
+        foreach index $cone($name) {
+            lappend arrivals [clock_arrival [lindex $sink_pins $index]]
+        }
+        set arrivals [lsort -real $arrivals]
+        set now [lindex $arrivals [expr {[llength $arrivals] / 2}]]
         set after 0.0
-        foreach index $cone($upper) {
+        foreach index $cone($top) {
             set after [expr {max($after, [clock_arrival [lindex $sink_pins $index]])}]
         }
-        if {$after > $before - $tolerance} {
+        if {abs($now - $target) > abs($late - $target) - $tolerance || $after > $before} {
             set input [[$block findInst $name] findITerm A]
             $input disconnect
             $input connect $old_net
         } else {
             incr kept
         }
-        puts [format "trim: %-12s fed one stage up, latest sink below %s %.1f ps, before %.1f" \
-            $name $upper $after $before]
+        puts [format "trim: %-12s fed from %s, sinks %.1f ps (%.1f), latest below %s %.1f ps (%.1f)" \
+            $name $feed $now $late $top $after $before]
     }
     estimate_parasitics -placement
-    puts "trim: [llength $moved] wire repair buffers fed one stage up, $kept kept"
+    puts "trim: [llength $moved] wire repair buffers fed from further up, $kept kept"
 }
 
 trace_tree
