@@ -376,6 +376,228 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Latency trim
+# ----------------------------------------------------------------------------
+
+# The builder balances the gated trees on their mean sink arrival, but its
+# delay buffers come out slower than it plans. On the trees of runs 10 and 11
+# each delay buffer on a clock path added 7 ps at the slow corner, so the
+# bank channels, behind 11 to 13 of them, ended 90 ps after the lane trees
+# that they were balanced to. Delay buffers are taken out of the late
+# branches against the median register arrival.
+proc clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [sta::Pin_vertices $pin] 0] rise max]
+    if {$path eq "NULL"} {
+        return 0.0
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+proc output_net {pin} {
+    return [get_nets -of_objects [get_pins -of_objects [sta::Pin_instance $pin] -filter "direction == output"]]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Each sink is listed in the cone of every buffer and gate above it.
+proc trace_clock {net above} {
+    foreach pin [get_pins -of_objects $net] {
+        if {![sta::Pin_is_load $pin]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [sta::Pin_instance $pin]]
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+            set index [llength $::sink_arrivals]
+            lappend ::sink_arrivals [clock_arrival $pin]
+            lappend ::sink_pins $pin
+            lappend ::sink_is_register [expr {![$master isBlock]}]
+            foreach node $above {
+                lappend ::cone($node) $index
+            }
+            continue
+        }
+        if {[string match delaybuf_* $name]} {
+            set sum 0.0
+            set loads [get_pins -of_objects [output_net $pin] -filter "direction == input"]
+            foreach load $loads {
+                set sum [expr {$sum + [clock_arrival $load]}]
+            }
+            lappend ::delay_buffers [list $name [expr {$sum / max(1, [llength $loads]) - [clock_arrival $pin]}] \
+                [llength $above]]
+        } elseif {[regexp {^(wire|max_length)\d+$} $name]} {
+            lappend ::repair_buffers $name
+        } elseif {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
+            continue
+        }
+        trace_clock [output_net $pin] [concat $above [list $name]]
+    }
+}
+
+proc trace_tree {} {
+    foreach name {sink_arrivals sink_pins sink_is_register delay_buffers repair_buffers} {
+        set ::$name {}
+    }
+    array unset ::cone
+    sta::find_timing
+    trace_clock [get_nets -of_objects [get_pins -of_objects $::root_instance -filter "direction == output"]] {}
+    set ::sink_shift [lrepeat [llength $::sink_arrivals] 0.0]
+    set registers {}
+    foreach arrival $::sink_arrivals is_register $::sink_is_register {
+        if {$is_register} {
+            lappend registers $arrival
+        }
+    }
+    set registers [lsort -real $registers]
+    return [list [lindex $registers 0] [lindex $registers [expr {[llength $registers] / 2}]] [lindex $registers end]]
+}
+
+proc cone_quantile {node fraction} {
+    set values {}
+    foreach index $::cone($node) {
+        lappend values [expr {[lindex $::sink_arrivals $index] + [lindex $::sink_shift $index]}]
+    }
+    set values [lsort -real $values]
+    return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+
+proc shift_cone {node delay} {
+    foreach index $::cone($node) {
+        lset ::sink_shift $index [expr {[lindex $::sink_shift $index] + $delay}]
+    }
+}
+
+estimate_parasitics -placement
+lassign [trace_tree] first target last
+set stages {}
+foreach entry $delay_buffers {
+    lappend stages [lindex $entry 1]
+}
+set stage_delay [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]]
+set tolerance   [expr {$stage_delay / 2}]
+puts [format "trim: registers %.1f to %.1f ps, median %.1f, %d delay buffers of %.1f ps" \
+    $first $last $target [llength $delay_buffers] $stage_delay]
+
+# Far sinks of a sparse gated tree get a wire repair buffer of their own,
+# which puts them up to 100 ps after the rest of their tree. Such a buffer is
+# fed instead from a net further up its own gated tree, the one whose driver
+# brings its sinks nearest the target without going early, wire aside. The
+# move is put back unless its sinks come half a stage closer to the target
+# while the latest sink of the whole gated tree gets no later.
+proc driver_arrival {net} {
+    set driver [get_cells [[driver_inst $net] getName]]
+    return [clock_arrival [get_pins -of_objects $driver -filter "direction == output"]]
+}
+
+set moved {}
+foreach name $repair_buffers {
+    set late [cone_quantile $name 0.5]
+    if {$late - $target < $stage_delay} {
+        continue
+    }
+    set input [[$block findInst $name] findITerm A]
+    set old_net [$input getNet]
+    set old_arrival [driver_arrival $old_net]
+    set best NULL
+    set best_error [expr {abs($late - $target) - $tolerance}]
+    set net $old_net
+    set top NULL
+    set early false
+    while {true} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set top [$driver getName]
+        if {![string match BUF* [[$driver getMaster] getName]] || [string match core_clk_* $top]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set predicted [expr {$late - $old_arrival + [driver_arrival $net]}]
+        if {$predicted < $target - $tolerance} {
+            set early true
+        }
+        if {!$early && abs($predicted - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($predicted - $target)}]
+        }
+    }
+    if {$best eq "NULL" || ![info exists cone($top)]} {
+        continue
+    }
+    $input disconnect
+    $input connect $best
+    lappend moved [list $name $old_net $late $top [cone_quantile $top 1.0] [[driver_inst $best] getName]]
+}
+if {[llength $moved] > 0} {
+    estimate_parasitics -placement
+    sta::find_timing
+    set kept 0
+    foreach entry $moved {
+        lassign $entry name old_net late top before feed
+        set arrivals {}
+        foreach index $cone($name) {
+            lappend arrivals [clock_arrival [lindex $sink_pins $index]]
+        }
+        set arrivals [lsort -real $arrivals]
+        set now [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        set after 0.0
+        foreach index $cone($top) {
+            set after [expr {max($after, [clock_arrival [lindex $sink_pins $index]])}]
+        }
+        if {abs($now - $target) > abs($late - $target) - $tolerance || $after > $before} {
+            set input [[$block findInst $name] findITerm A]
+            $input disconnect
+            $input connect $old_net
+        } else {
+            incr kept
+        }
+        puts [format "trim: %-12s fed from %s, sinks %.1f ps (%.1f), latest below %s %.1f ps (%.1f)" \
+            $name $feed $now $late $top $after $before]
+    }
+    estimate_parasitics -placement
+    puts "trim: [llength $moved] wire repair buffers fed from further up, $kept kept"
+}
+
+trace_tree
+
+# A delay buffer goes when the earliest tenth of the sinks below it stays
+# within half a stage of the target.
+set removed {}
+foreach entry [lsort -integer -index 2 $delay_buffers] {
+    lassign $entry name stage
+    if {[cone_quantile $name 0.1] - $stage >= $target - $tolerance} {
+        shift_cone $name [expr {-$stage}]
+        lappend removed $name
+    }
+}
+
+foreach name $removed {
+    set inst [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+estimate_parasitics -placement
+puts "trim: [llength $removed] delay buffers removed"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------
 
