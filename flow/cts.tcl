@@ -481,6 +481,9 @@ set stages {}
 foreach entry $delay_buffers {
     lappend stages [lindex $entry 1]
 }
+if {[llength $stages] == 0} {
+    error "cts: the builder added no delay buffers, so the trim has no stage delay to work with"
+}
 set stage_delay [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]]
 set tolerance   [expr {$stage_delay / 2}]
 puts [format "trim: registers %.1f to %.1f ps, median %.1f, %d delay buffers of %.1f ps" \
