@@ -37,15 +37,19 @@ export HOLD_BUFFER_PERCENT ?= 1
 
 # Overflow above the limit, in percent of the resource, is reported and
 # carried into detailed routing, where sign-off's checks see what is left.
-# OVERFLOW_CONTINUE = 0 makes it stop the stage instead. Each extra iteration
-# took two to four minutes on the first full-size trees, and run 09 had not
-# converged after eleven, so the router gets 20.
+# OVERFLOW_CONTINUE = 0 makes it stop the stage instead. On the whole pass of
+# commit d905b87 the router's 20 extra iterations took 88 minutes to reach
+# 0.64%, the first five about 1.5 minutes each and the last ones up to 8, so
+# it gets eight.
 export OVERFLOW_LIMIT      ?= 0.1
 export OVERFLOW_CONTINUE   ?= 1
-export GROUTE_ITERATIONS   ?= 20
+export GROUTE_ITERATIONS   ?= 8
 
+# The detailed router's iterations are bounded while global routing leaves
+# overflow, so that a whole pass ends within a working day. Markers left
+# after them are the routing and DRC figures of that pass.
 export ROUTE_THREADS       ?= $(THREADS)
-export ROUTE_ITERATIONS    ?= 64
+export ROUTE_ITERATIONS    ?= 10
 export RCX_RULES            = $(PLATFORM_DIR)/rcx_patterns.rules
 export KIT_GDS              = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 

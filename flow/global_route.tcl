@@ -129,10 +129,18 @@ if {$overflow_pct > $::env(OVERFLOW_LIMIT)} {
 estimate_parasitics -global_routing
 report_slack "after global route"
 
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# With overflow left, the routes are detours that the detailed router will
+# redo, and repair_design on their parasitics ran for over 25 minutes without
+# a progress line on the whole pass of commit d905b87. It runs only when
+# the overflow is within the limit.
+if {$overflow_pct <= $::env(OVERFLOW_LIMIT)} {
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+} else {
+    puts "global_route: repair_design skipped, overflow over the limit"
+}
 
 estimate_parasitics -global_routing
 if {$::env(SETUP_REPAIR_PASSES) > 0} {
