@@ -1,0 +1,93 @@
+.. ----------------------------------------------------------------------------
+.. 12-second-whole-pass.rst    Second whole pass, to GDS and sign-off
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Run 12: second whole pass, to the GDS and sign-off
+=====================================================
+
+``make signoff THREADS=8`` in a fresh clone of commit d905b87, with an empty
+build folder. Against run 09 the clone has the reset flop of the root gate
+enables (gate_rst), the core fixed at freeze (368.928 x 228.96 um, a middle
+channel of 60.96 um in place of 50), scan_en free in the repair stages, and
+global routing that carries its overflow into detailed routing after 20
+extra iterations. Setup is at SS and hold at FF in the ``func`` mode.
+
+1 First attempt
+===============
+
+The first attempt ran to global routing and was stopped there. The table
+gives its stages from their logs and ``times.log``.
+
+=========================  ==========  ==========  ==========  =========  ========
+Stage                      Setup WNS   Setup TNS   Hold WNS    Cells      Time (s)
+                           SS (ps)     SS (ns)     FF (ps)
+=========================  ==========  ==========  ==========  =========  ========
+Synthesis                  --          --          --          --         216
+Floorplan and grid         --          --          --          --         210
+Global placement           --          --          --          --         121
+Placement with repair      -226.7      -105.0      --          135,845    771
+After the tree             -367.9      -215.2      -137.3      --         --
+After capped hold repair   -322.4      -204.1      -89.8       140,299    523
+After global route         -2,705.2    -2,012.2    -485.1      --         stopped
+=========================  ==========  ==========  ==========  =========  ========
+
+Repair at placement buffered the scan_en net with the rest (13,636 buffers
+in 3,796 nets), and the gate enables left the worst paths. The worst setup
+skew after the tree is still at a lane gate's enable (629 ps), but its path
+now has slack.
+
+Global routing took 88 minutes for its 20 extra iterations, the first five
+about 1.5 minutes each and the last ones up to 8, and left 0.64% of the
+resource in overflow, mostly on M4::
+
+    M2             1659286        772164           46.54%             8 /  2 / 10260
+    M4             1719031        662887           38.56%            10 /  2 / 25759
+    Total          9072911       3673591           40.49%            28 / 23 / 57716
+
+Timing on the global routes fell to -2,705 ps of setup and -485 ps of hold,
+and repair_design on those parasitics then ran for over 25 minutes without a
+progress line. The attempt was stopped there. The routes of an overflowed
+solution are detours that the detailed router redoes, so the repair now runs
+only when the overflow is within its limit, and the router gets eight extra
+iterations, which are the fast ones.
+
+2 Outline and placement
+=======================
+
+Placement on the outline fixed at freeze lost timing against the die sized
+from synthesis. The same commit was placed with ``CORE_SIZE`` empty (356.0 x
+222.5 um die) at the same thread count, and taken through the tree and a
+global route with no extra iterations. The table compares the two.
+
+===========================  ===============  ===============
+Figure                       Fixed outline    Synthesis outline
+===========================  ===============  ===============
+Die (um)                     373.25 x 233.28  355.97 x 222.48
+Placed setup WNS (ps)        -226.7           -100.7
+Placed setup TNS (ns)        -105.0           -4.9
+Placed cells                 135,845          136,658
+Legalized HPWL (m)           1.498            1.513
+After capped hold repair     -322.4 / -89.8   -178.3 / -102.0
+(setup / hold, ps)
+First global route overflow  not read         1.95%
+After 20 extra iterations    0.64%            not run
+===========================  ===============  ===============
+
+Total wire length is the same, so the loss is in where the placer put a few
+units rather than in the size. On the fixed outline the worst path runs from
+lane 3's line FIFO (x = 72 um) east to the write arbiter's grant logic
+(x = 274 to 324 um) and back to lane 3's result queue, which the placer pulled
+to the east region (x = 337 um), with a single 222 ps wire between x = 137
+and 321 um. The lane classes and the allocator both lost about 175 ps
+(``make path-classes`` on the placed database)::
+
+    lane_fifo_and_sdu        -226.7     4428  g_lane[3].u_lane.u_sdu_queue.u_results.head_data[10]_reg/D
+    allocator                -225.4     3746  u_queue_alloc.u_lookup.fetch_free[54]_reg/D
+    drain_path                -80.3      214  u_store_path.u_drain_path.drain_rsp_data[39]_reg/D
+
+The floorplan plans the write arbiter and the allocator beside the field in
+the west region (specification, section 8.2), but nothing holds them there.
+Region constraints for those units are the next fix at placement. Each
+outline was placed once, so part of the difference may be the placer's
+spread between runs.
