@@ -25,4 +25,5 @@ Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      O
 09    First whole pass            routing     -399       -293        -108      --        --     21,480
 10    Clock tree depth            tree        -336       -64         -90       --        --     --
 11    Clock tree balance          tree        -328       -204        -48       --        --     --
+13    Placement regions           stopped     --         --          --        --        --     --
 ====  ==========================  ==========  =========  ==========  ========  ========  =====  ===================
