@@ -148,22 +148,29 @@ if {$::env(SETUP_REPAIR_PASSES) > 0} {
         -setup_margin $::env(SETUP_MARGIN_PS)
 }
 
-# The RVT hold buffers are freed for hold repair, as after the tree.
+# The RVT hold buffers are freed for hold repair, as after the tree. On
+# overflowed routes hold repair ran for over 35 minutes without a progress
+# line on the whole pass of commit ad88924, against five in the tree stage,
+# so it too waits for a solution within the limit.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 # Reaching the buffer cap is an error of the tool's (RSZ-0060), though the
 # buffers stay in. It ends the repair and not the stage.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
-        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
-    if {![string match *RSZ-0060* $message]} {
-        error $message
+if {$overflow_pct <= $::env(OVERFLOW_LIMIT)} {
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
+            -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+        if {![string match *RSZ-0060* $message]} {
+            error $message
+        }
+        puts "hold repair stopped at $::env(HOLD_BUFFER_PERCENT)% of the instances in buffers"
     }
-    puts "hold repair stopped at $::env(HOLD_BUFFER_PERCENT)% of the instances in buffers"
-}
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+} else {
+    puts "global_route: hold repair skipped, overflow over the limit"
+}
 
 check_placement -verbose
 global_connect
