@@ -176,16 +176,6 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The kit's technology LEF states no antenna rule and its libraries hold no
-# diode, so the repair is expected to find nothing. It stays in the flow so
-# that a technology with rules is repaired here, ahead of the detailed route.
-repair_antennas -iterations 5
-set antenna_violations [check_antennas -report_file $reports/5_2_groute_antenna.rpt]
-
-# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -201,11 +191,32 @@ report_slack "after repair"
 report_clock_skew -setup -scenes slow -digits 1
 report_clock_skew -hold  -scenes fast -digits 1
 sta::redirect_file_end
+puts [exec cat $reports/5_2_groute_timing.txt]
+
+# The database is written ahead of the antenna step, because after it the
+# router held no routes to estimate from (EST-0005) on the whole pass of
+# commit 0843315.
+write_db $build/5_2_groute.odb
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit's technology LEF states no antenna rule and its libraries hold no
+# diode, so the repair is expected to find nothing. It stays in the flow so
+# that a technology with rules is repaired here, ahead of the detailed route,
+# and the stage fails if it changed the design after the database was written.
+set instances [llength [$block getInsts]]
+repair_antennas -iterations 5
+set antenna_violations [check_antennas -report_file $reports/5_2_groute_antenna.rpt]
 
 set handle [open $reports/5_2_groute_antenna.txt w]
 puts $handle [format "%-28s %8d" "antenna violations" $antenna_violations]
 close $handle
+puts [exec cat $reports/5_2_groute_antenna.txt]
 
-puts [exec cat $reports/5_2_groute_timing.txt $reports/5_2_groute_antenna.txt]
-
-write_db $build/5_2_groute.odb
+if {[llength [$block getInsts]] != $instances} {
+    file delete $build/5_2_groute.odb
+    error "global_route: antenna repair added [expr {[llength [$block getInsts]] - $instances}] cells\
+        after the database was written"
+}

@@ -83,7 +83,7 @@ installed `signoff` command, which is the project's sign-off. Only its
 |---|---|
 | `make ci` | The landing checks: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check. This is the test command that CI runs. |
 | `make synth floorplan pdn place` | The flow stages, each saving a checkpoint in `build/demux/` |
-| `make cts groute route final gds` | The back-end stages: clock tree with repair, global route with repair and antenna check, detailed route, final database, DEF and netlist, and the GDS |
+| `make cts groute route final gds` | The back-end stages: clock tree with its latency trim and repair, global route with repair and antenna check, detailed route, final database, DEF and netlist, and the GDS |
 | `make check-gds` | The layer check on the GDS (nothing on M8, M9, V7, V8, V9), after it has passed a tiny clean stream and failed one with an M8 wire |
 | `make views` | Hand-off views in `build/demux/views/`: GDS, final netlist, LEF abstract and pin order, Liberty and SPEF for the slow and fast corners, SDC for each mode |
 | `make signoff` | Everything to GDS, the layer check, the project's own checks (`flow/checks.mk`) and the whole sign-off run |
@@ -93,9 +93,15 @@ installed `signoff` command, which is the project's sign-off. Only its
 A stage reruns when the content of its inputs changes, not their dates.
 `THREADS` pins the thread count (default 4), `ROUTE_THREADS` that of the
 detailed router (default `THREADS`), and `QUEUES` sets the number of queue
-contexts (default 24). Signals are routed on M2 to M6, because the detailed
-router crashes on M7 wires while the trimmed stack keeps the kit's Pad layer
-(see `flow/backend.mk`).
+contexts (default 24). `CORE_SIZE` holds the core fixed at RTL freeze
+(368.928 x 228.96 um), and an empty value sizes the die from synthesis. Global
+routing gets `GROUTE_ITERATIONS` extra iterations (default 8). Overflow left
+above `OVERFLOW_LIMIT` (0.1%) is carried into detailed routing, without the
+repairs of that stage, unless `OVERFLOW_CONTINUE` is 0, and the detailed
+router stops after `ROUTE_ITERATIONS` (default 10), so that a whole pass ends
+within a working day while the routing is not clean. Signals are routed on M2
+to M6, because the detailed router crashes on M7 wires while the trimmed stack
+keeps the kit's Pad layer (see `flow/backend.mk`).
 
 ## Repository
 
