@@ -91,3 +91,30 @@ the west region (specification, section 8.2), but nothing holds them there.
 Region constraints for those units are the next fix at placement. Each
 outline was placed once, so part of the difference may be the placer's
 spread between runs.
+
+3 Resumed pass
+==============
+
+The clone was brought to later commits of main and ``make -j3 signoff
+THREADS=8 ROUTE_THREADS=14`` was run again in it. Stages whose inputs were
+unchanged were kept, so synthesis, the floorplan, the grid and placement are
+those of the first attempt. The tree stage ran again with the latency trim of
+run 11 (commit e409047) and gave the figures of that run exactly::
+
+    after hold repair        setup slow WNS   -328.2 TNS  -203884.5   hold fast WNS   -48.1 TNS  -63569.8   hold slow WNS   -36.0 (ps)
+
+Global routing with eight extra iterations (commit ad88924) took 17 minutes
+and left 0.23% of the resource in overflow, less than the 20 iterations of
+the first attempt, whose detours had raised the demand by 11%::
+
+    M2             1659278        714493           43.06%             5 /  1 / 4825
+    M4             1719031        601160           34.97%             8 /  1 / 10478
+    Total          9072903       3316733           36.56%            21 / 18 / 21119
+    after global route       setup slow WNS   -547.4 TNS  -659715.7   hold fast WNS  -165.7 TNS -147605.5 (ps)
+
+Two faults of the global-route stage ended its next two runs. Hold repair on
+the overflowed routes ran for over 35 minutes without a progress line, so it
+now waits for a solution within the limit like repair_design (commit
+0843315). The stage then failed in its reports, because after the antenna
+step the router held no routes to estimate from (EST-0005). The reports and
+the database now come ahead of the antenna step (commit e5ea3d2).
