@@ -29,42 +29,39 @@ integration notes are in `doc/`.
 
 The block is not signed off. The RTL, the testbench and the flow are in place
 at full size, and the landing checks pass (`make ci` through `.ci/run` on a
-clean clone of commit fe2eb25 with an empty HOME: 4 of 4 in 24 minutes). The
-RTL was frozen at commit 10cd8b6 (specification, section 8.1). Its placement
-(run 08b) is 51 ps short of the core clock at SS, within the 58 ps that the
-specification allows before work moves past placement. The clock tree is the
-open problem: on the first whole pass (run 09, commit 26f1fd3) it has up to
-1.06 ns of insertion at SS and 330 ps of skew between gated branches, which
-took setup to -399 ps and left hold at FF 108 ps short after capped repair. A
-shallower tree on the frozen RTL's placement (run 10) brought these to -336 ps
-and -90 ps. The pass's global routing did not converge against the overflow in
-the channel between the bank rows and was stopped, so detailed routing, the
-GDS, the hand-off views and the whole sign-off run have not been made yet. Open
-items stand in `signoff/pending`, and the records are in `runs/`.
+clean clone of commit ad88924 with an empty environment: 4 of 4 in 21
+minutes). The RTL was frozen at commit 10cd8b6 and has changed once since, for
+the reset term of the root gate enables, with the report behind it
+(specification, sections 5 and 8.1). The floorplan now takes the outline fixed
+at freeze. The second whole pass (run 12) is the latest: setup at SS is
+-226.7 ps after placement and -328.2 ps after the tree and its repair, and
+hold at FF is -48.1 ps after hold repair capped at 1% of the instances. Global
+routing leaves 0.23% of its resource in overflow, which is carried into a
+detailed route of bounded length. Open items stand in `signoff/pending`, and
+the records are in `runs/`.
 
 The table gives each target of the specification against the latest
 measurement. Bench figures come from `signoff run signoff/demux.toml --only
-lock,design,bench` and `--only mutants,coverage` on commit 10cd8b6. Placement
-figures are `make place path-classes THREADS=6` on that commit (run 08b). Own
-check figures are `make own-checks` targets on the database named in the
-last column.
+lock,design,bench,mutants,coverage` in `make ci` on commit ad88924. Placement
+and tree figures are the stage reports of run 12. Own check figures are `make
+own-checks` targets on the database named in the last column.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Ingest throughput | at least 110 Gb/s (16 bytes per cycle) | 110.1 Gb/s over the burst window | bench `workload`, 10cd8b6 |
-| Descriptor latency | at most 12 cycles | 11 cycles | bench `latency`, 10cd8b6 |
-| Testbench runs | all pass | 12 of 12 | 10cd8b6 |
-| Coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | 10cd8b6 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | 10cd8b6 |
-| Core clock, setup at SS | 860.16 MHz, no negative slack; within 5% (-58 ps) at placement | -51.1 ps after placement repair; -336.0 ps after the clock tree and its repair | runs 08b, 10 |
-| Fabric clock, setup at SS | 307.2 MHz | +108.2 ps worst path into the CE FIFO after placement | run 08b |
-| Hold at FF | no negative slack | -90.2 ps after the tree and hold repair capped at 1% of the instances | run 10 |
-| Placed cells | about 50,000 (estimate) | 136,098 at `QUEUES` 24 | run 08b |
-| Macros | 19 | 16 banks, 2 descriptor regfiles, 1 CE regfile | run 08b |
-| Outline | rectangle 1.6:1 | 356.0 x 222.5 um die (1.600); 373.25 x 233.28 um at 53% from the area after hold repair, fixed at freeze | run 09 |
-| Starting utilization | 53% | 57.4% after placement repair on the die sized from synthesis | run 08b |
-| SLVT share | at most 35% of cells | 2.4% after placement repair | run 08b |
-| Metal stack | signals M1 to M7, nothing on M8, M9, V7, V8, V9 | signals on M2 to M6 only, as the detailed router crashes on M7 wires with the trimmed LEF; no GDS yet | run 06 |
+| Ingest throughput | at least 110 Gb/s (16 bytes per cycle) | 110.1 Gb/s over the burst window | bench `workload`, ad88924 |
+| Descriptor latency | at most 12 cycles | 11 cycles | bench `latency`, ad88924 |
+| Testbench runs | all pass | 12 of 12 | ad88924 |
+| Coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | ad88924 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | ad88924 |
+| Core clock, setup at SS | 860.16 MHz, no negative slack; within 5% (-58 ps) at placement | -226.7 ps after placement repair; -328.2 ps after the clock tree and its repair; -547.4 ps on the global routes | run 12 |
+| Fabric clock, setup at SS | 307.2 MHz | -17.0 ps worst path into the CE FIFO after placement | run 12 |
+| Hold at FF | no negative slack | -48.1 ps after the tree and hold repair capped at 1% of the instances | run 12 |
+| Placed cells | about 50,000 (estimate) | 135,845 at `QUEUES` 24 after placement, 140,284 after the tree | run 12 |
+| Macros | 19 | 16 banks, 2 descriptor regfiles, 1 CE regfile | run 12 |
+| Outline | rectangle 1.6:1 | 373.248 x 233.28 um die (1.600), core 368.928 x 228.96 um, fixed at freeze | run 12 |
+| Starting utilization | 53% | 48.4% of the fixed core at the floorplan, 52.2% after placement repair | run 12 |
+| SLVT share | at most 35% of cells | 1.8% after placement repair | run 12 |
+| Metal stack | signals M1 to M7, nothing on M8, M9, V7, V8, V9 | signals on M2 to M6 only, as the detailed router crashes on M7 wires with the trimmed LEF | run 12 |
 | Idle power | at most 15% of full-load standard-cell power | 9.6% on the placed database of the RTL before the rework, typical corner, no clock tree | run 07 database |
 | Clock gating | at least 90% of flops behind gates | 99.2% of 19,913 flops (159 ungated, listed by the check) | run 08b database |
 | Four-state power-up | no control output unknown after reset | none unknown, on the RTL and the synthesized netlist (Icarus) | run 08b |
