@@ -154,7 +154,7 @@ The figures below rest on estimates until a measured figure replaces them:
   typical corner only (10 % derate at every corner, 4 mW for each bank and
   1.5 mW for each smaller macro)
 * the static IR drop and the power figures, which include that macro power
-* the placed cell count, the outline and the utilization, which are fixed at
-  RTL freeze from the placed cell area
+* the placed cell count and the utilization. The outline was fixed at RTL
+  freeze from the placed cell area, at 373.248 x 233.28 um.
 * the idle-power ratio and the gated flop share, until the workload run on the
   final netlist gives them.
