@@ -118,3 +118,70 @@ now waits for a solution within the limit like repair_design (commit
 0843315). The stage then failed in its reports, because after the antenna
 step the router held no routes to estimate from (EST-0005). The reports and
 the database now come ahead of the antenna step (commit e5ea3d2).
+
+4 Detailed routing
+==================
+
+Detailed routing started on the global routes with 0.23% overflow, at 14
+threads. The first run, with ten iterations, was stopped early in its first
+iteration (40% done, 37,323 violations after 9 minutes), because ten
+iterations at that rate would not have ended within the working day. It was
+started again with ``ROUTE_ITERATIONS=3`` on the command line. Its first
+iteration took 29 minutes and used all 47 GB of the machine at its peak::
+
+    [INFO DRT-0199]   Number of violations = 159844.
+    [INFO DRT-0267] cpu time = 06:01:26, elapsed time = 00:29:21, memory = 43347.73 (MB), peak = 47110.22 (MB)
+
+The table gives the violations after that iteration by type and layer, from
+the router's log.
+
+==============  ======  ======  ======  ======  ======  ======  ======
+Type            M1      M2      V1-V5   M3      M4      M5      M6
+==============  ======  ======  ======  ======  ======  ======  ======
+eolKeepOut      0       43,161  0       9,418   5,563   3,410   1,317
+Short           0       14,077  1,281   4,960   4,251   1,559   1,251
+EOL             0       8,943   0       2,914   990     477     215
+Recheck         16      7,436   0       5,393   2,209   782     121
+Corner spacing  115     3,034   0       13,028  6,346   1,245   388
+Metal spacing   1       3,870   0       3,857   1,618   788     431
+Cut spacing     0       0       5,379   0       0       0       0
+==============  ======  ======  ======  ======  ======  ======  ======
+
+Half of them sit on M2, the layer of the M1 pin access, and the shorts and
+end-of-line keep-outs lead. The second iteration stood at 139,523 violations
+at 30% after 9 minutes, with the machine's memory full, when the pass was
+stopped so that the work could land within the day. No routed database was
+written.
+
+5 What the pass did not reach
+=============================
+
+The routed database, fill, the final database, netlist and DEF, the GDS and
+its layer check, the hand-off views, the own checks on the routed design and
+the sign-off run were not reached, so there is no sign-off verdict and no
+figure for slew, capacitance, DRC by the kit's deck, LVS, IR drop or routed
+timing. The classes known from this pass are below, from the stage reports.
+
+=====================================  ==========================================
+Class                                  Figure (stage)
+=====================================  ==========================================
+Setup at SS                            -328.2 ps, TNS -203.9 ns (tree); -547.4 ps,
+                                       TNS -659.7 ns (global routes)
+Hold at FF                             -48.1 ps, TNS -63.6 ns, 7,947 endpoints
+                                       before capped repair (tree); -165.7 ps
+                                       (global routes, no repair)
+Hold at SS                             -36.0 ps (tree)
+Global route overflow                  0.23% of the resource, 21,119 (M4 10,478)
+Detailed route violations              159,844 after the first iteration
+Antennas                               0 (the kit's LEF has no antenna rule)
+=====================================  ==========================================
+
+6 Next
+======
+
+The routing is not clean enough for a pass to end within a day. Overflow
+must be cleared in global routing before detailed routing is worth its time,
+and the detailed router needs fewer threads or more memory, since 14 threads
+filled 47 GB. The placement guides of run 13, which took setup to -0.001 ps
+in repair before legalization, and a closer placement of the west units are
+the way to shorter wires in the middle channel.

@@ -9,21 +9,23 @@ Runs of demux
 Each run that decided something has a record beside this table. Setup figures
 are at the SS corner in the ``func`` mode, with ideal clocks before the tree.
 A dash marks a stage that the run did not reach. The area is the synthesized
-standard-cell area until a run places, and the placed area after.
+standard-cell area until a run places, and the placed area after. The DRC
+figure of run 12 is the detailed router's count after its first iteration.
 
-====  ==========================  ==========  =========  ==========  ========  ========  =====  ===================
-Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      Overflow  DRC    Std-cell area (um2)
-====  ==========================  ==========  =========  ==========  ========  ========  =====  ===================
-01    First synthesis, 24 queues  synthesis   --         --          --        --        --     16,313
-02    Timing-driven placement     stopped     --         --          --        --        --     16,313
-03    Enables as clock gates      placement   -462       -775        --        --        --     19,376
-04    Bench and mutants           RTL         --         --          --        --        --     --
-06    First tree, global route    tree        -736       -1,517      -122      1.43%     --     --
-07    Placement again             placement   -548       -1,001      --        --        --     19,345
-08a   Reworked RTL, first state   placement   -157       -71         --        --        --     20,295
-08b   Reworked RTL                placement   -51        -5          --        --        --     20,417
-09    First whole pass            routing     -399       -293        -108      --        --     21,480
-10    Clock tree depth            tree        -336       -64         -90       --        --     --
-11    Clock tree balance          tree        -328       -204        -48       --        --     --
-13    Placement regions           stopped     --         --          --        --        --     --
-====  ==========================  ==========  =========  ==========  ========  ========  =====  ===================
+====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================
+Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      Overflow  DRC      Std-cell area (um2)
+====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================
+01    First synthesis, 24 queues  synthesis   --         --          --        --        --       16,313
+02    Timing-driven placement     stopped     --         --          --        --        --       16,313
+03    Enables as clock gates      placement   -462       -775        --        --        --       19,376
+04    Bench and mutants           RTL         --         --          --        --        --       --
+06    First tree, global route    tree        -736       -1,517      -122      1.43%     --       --
+07    Placement again             placement   -548       -1,001      --        --        --       19,345
+08a   Reworked RTL, first state   placement   -157       -71         --        --        --       20,295
+08b   Reworked RTL                placement   -51        -5          --        --        --       20,417
+09    First whole pass            routing     -399       -293        -108      --        --       21,480
+10    Clock tree depth            tree        -336       -64         -90       --        --       --
+11    Clock tree balance          tree        -328       -204        -48       --        --       --
+12    Second whole pass           routing     -547       -660        -48       0.23%     159,844  20,479
+13    Placement regions           stopped     --         --          --        --        --       --
+====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================

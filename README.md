@@ -17,10 +17,11 @@ A descriptor for each SDU goes to RLC, which reads the lines back over a
 
 ![Placed layout](runs/layout.png)
 
-The picture is the placement of run 08b: the 16 banks in two rows with their
-pin channels, the hard blockages between back-to-back banks, flops in red and
-other cells in grey, the lanes in the west region and the descriptor macros in
-the east.
+The picture is the placement of run 12 on the outline fixed at freeze: the
+16 banks in two rows with their pin channels, the hard blockages between
+back-to-back banks, flops in red and other cells in grey, the lanes in the
+west region and the descriptor macros in the east. No routed picture exists
+yet, because detailed routing has not finished.
 
 The specification, the interface datasheet, the design review and the
 integration notes are in `doc/`.
@@ -36,9 +37,11 @@ the reset term of the root gate enables, with the report behind it
 at freeze. The second whole pass (run 12) is the latest: setup at SS is
 -226.7 ps after placement and -328.2 ps after the tree and its repair, and
 hold at FF is -48.1 ps after hold repair capped at 1% of the instances. Global
-routing leaves 0.23% of its resource in overflow, which is carried into a
-detailed route of bounded length. Open items stand in `signoff/pending`, and
-the records are in `runs/`.
+routing leaves 0.23% of its resource in overflow. The detailed router had
+159,844 violations after its first iteration, which took 29 minutes and the
+machine's 47 GB, and the pass was stopped in its second iteration. No routed
+database, GDS, hand-off view or whole sign-off run exists yet. Open items
+stand in `signoff/pending`, and the records are in `runs/`.
 
 The table gives each target of the specification against the latest
 measurement. Bench figures come from `signoff run signoff/demux.toml --only
@@ -67,7 +70,7 @@ own-checks` targets on the database named in the last column.
 | Four-state power-up | no control output unknown after reset | none unknown, on the RTL and the synthesized netlist (Icarus) | run 08b |
 | Scan | every chain shifts | 16 chains of 19,230 flops shift a pattern end to end in simulation | run 07 database |
 | Static IR drop | within 3% per rail | not measured | |
-| Sign-off | SIGNOFF PASS | not run in full | |
+| Sign-off | SIGNOFF PASS | not run in full: run 12 stopped in detailed routing | run 12 |
 
 ## Building and testing
 
