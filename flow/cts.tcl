@@ -398,12 +398,8 @@ proc output_net {pin} {
 }
 
 proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
+    set driver [net_driver $net]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
 }
 
 # Each sink is listed in the cone of every buffer and gate above it.

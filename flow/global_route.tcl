@@ -130,33 +130,26 @@ estimate_parasitics -global_routing
 report_slack "after global route"
 
 # With overflow left, the routes are detours that the detailed router will
-# redo, and repair_design on their parasitics ran for over 25 minutes without
-# a progress line on the whole pass of commit d905b87. It runs only when
-# the overflow is within the limit.
+# redo. On them repair_design ran for over 25 minutes (whole pass of commit
+# d905b87) and hold repair for over 35, against five in the tree stage (commit
+# ad88924), without a progress line, so every repair waits for a solution
+# within the limit.
 if {$overflow_pct <= $::env(OVERFLOW_LIMIT)} {
     repair_design
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
-} else {
-    puts "global_route: repair_design skipped, overflow over the limit"
-}
 
-estimate_parasitics -global_routing
-if {$::env(SETUP_REPAIR_PASSES) > 0} {
-    repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES) \
-        -setup_margin $::env(SETUP_MARGIN_PS)
-}
+    estimate_parasitics -global_routing
+    if {$::env(SETUP_REPAIR_PASSES) > 0} {
+        repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES) \
+            -setup_margin $::env(SETUP_MARGIN_PS)
+    }
 
-# The RVT hold buffers are freed for hold repair, as after the tree. On
-# overflowed routes hold repair ran for over 35 minutes without a progress
-# line on the whole pass of commit ad88924, against five in the tree stage,
-# so it too waits for a solution within the limit.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-
-# Reaching the buffer cap is an error of the tool's (RSZ-0060), though the
-# buffers stay in. It ends the repair and not the stage.
-if {$overflow_pct <= $::env(OVERFLOW_LIMIT)} {
+    # The RVT hold buffers are freed for hold repair, as after the tree.
+    # Reaching the buffer cap is an error of the tool's (RSZ-0060), though
+    # the buffers stay in. It ends the repair and not the stage.
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
     if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
             -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
         if {![string match *RSZ-0060* $message]} {
@@ -169,7 +162,7 @@ if {$overflow_pct <= $::env(OVERFLOW_LIMIT)} {
     detailed_placement
     global_route -end_incremental
 } else {
-    puts "global_route: hold repair skipped, overflow over the limit"
+    puts "global_route: repairs skipped, overflow over the limit"
 }
 
 check_placement -verbose
