@@ -41,7 +41,7 @@ TIMED    = /usr/bin/time -f "%C: %e s, %M KB" -a -o $(LOG_DIR)/times.log
 
 all: place
 
-tech:      $(TECH_LEF)
+tech:      $(TECH_LEF) $(DB_TECH_LEF)
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
@@ -59,6 +59,14 @@ $(TECH_DIR)/tech.stamp: FORCE
 
 $(TECH_LEF): $(TECH_DIR)/tech.stamp
 	tclsh flow/tech.tcl $(KIT_TECH_LEF) $@
+
+# OpenROAD reads a copy of the trim without the Pad layer, which the block
+# never uses. With Pad right above M7, track assignment in the detailed router
+# takes the default via up to Pad for every M7 wire, finds none and crashes
+# (signal 11). The delivered trim is still the one streamed to GDS and named
+# in the sign-off configuration.
+$(DB_TECH_LEF): $(TECH_LEF)
+	tclsh flow/tech.tcl $< $@ Pad
 
 $(LIB_DIR)/%.lib: $(LIB_SOURCE)/%.lib.gz | $(LIB_DIR)
 	gunzip -c $< > $@
@@ -78,9 +86,9 @@ $(STAMP_DIR)/synth.stamp: FORCE | $(STAMP_DIR)
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.stamp $(SYNTH_LIBS) | $(REPORT_DIR) $(LOG_DIR)
 	$(TIMED) env TMPDIR=/tmp $(YOSYS) $(LOG_DIR)/1_synth.log -c flow/synth.tcl
 
-$(STAMP_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v $(TECH_LEF) FORCE
+$(STAMP_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v $(DB_TECH_LEF) FORCE
 	$(STAMP) $@ -set "SCAN_SKIP=$(SCAN_SKIP)" -set "CORE_SIZE=$(CORE_SIZE)" flow/floorplan.tcl flow/open.tcl flow/config.mk \
-	    $(BUILD_DIR)/1_synth.v $(TECH_LEF)
+	    $(BUILD_DIR)/1_synth.v $(DB_TECH_LEF)
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.stamp $(REPAIR_LIBS)
 	$(TIMED) $(OPENROAD) flow/floorplan.tcl -log $(LOG_DIR)/2_floorplan.log

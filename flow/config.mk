@@ -9,6 +9,7 @@
 export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 export KIT_TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export TECH_LEF      = $(TECH_DIR)/asap7_tech_m7.lef
+export DB_TECH_LEF   = $(TECH_DIR)/asap7_tech_m7_nopad.lef
 export SC_LEFS       = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS    = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export MACRO_LIBS    = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)

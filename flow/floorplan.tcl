@@ -7,7 +7,8 @@ set reports $::env(REPORT_DIR)
 
 suppress_message PPL 70
 
-read_lef $::env(TECH_LEF)
+# Trim without the unused Pad layer
+read_lef $::env(DB_TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }

@@ -2,9 +2,13 @@
 # tech.tcl    Technology LEF trimmed to the M7 stack
 # ----------------------------------------------------------------------------
 
+# The layers to remove follow the two file names. Without them the script
+# makes the delivered trim.
 lassign $argv source_lef trimmed_lef
-
-set removed_layers {M8 M9 V7 V8 V9}
+set removed_layers [lrange $argv 2 end]
+if {[llength $removed_layers] == 0} {
+    set removed_layers {M8 M9 V7 V8 V9}
+}
 
 set in [open $source_lef r]
 set lines [split [read $in] "\n"]
