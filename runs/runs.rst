@@ -28,4 +28,5 @@ Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      O
 11    Clock tree balance          tree        -328       -204        -48       --        --       --
 12    Second whole pass           routing     -547       -660        -48       0.23%     159,844  20,479
 13    Placement regions           stopped     --         --          --        --        --       --
+14    M7 open to routing          groute      -532       -573        -146      0.11%     --       --
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================

@@ -64,7 +64,7 @@ own-checks` targets on the database named in the last column.
 | Outline | rectangle 1.6:1 | 373.248 x 233.28 um die (1.600), core 368.928 x 228.96 um, fixed at freeze | run 12 |
 | Starting utilization | 53% | 48.4% of the fixed core at the floorplan, 52.2% after placement repair | run 12 |
 | SLVT share | at most 35% of cells | 1.8% after placement repair | run 12 |
-| Metal stack | signals M1 to M7, nothing on M8, M9, V7, V8, V9 | signals on M2 to M6 only, as the detailed router crashes on M7 wires with the trimmed LEF | run 12 |
+| Metal stack | signals M1 to M7, nothing on M8, M9, V7, V8, V9 | signals and clock set to route up to M7. On the run 12 tree database, global routing leaves 0.11% overflow with M7 and 0.23% without. Detailed routing on M7 is checked on a four-buffer case only | run 14 |
 | Idle power | at most 15% of full-load standard-cell power | 9.6% on the placed database of the RTL before the rework, typical corner, no clock tree | run 07 database |
 | Clock gating | at least 90% of flops behind gates | 99.2% of 19,913 flops (159 ungated, listed by the check) | run 08b database |
 | Four-state power-up | no control output unknown after reset | none unknown, on the RTL and the synthesized netlist (Icarus) | run 08b |
@@ -87,7 +87,7 @@ installed `signoff` command, which is the project's sign-off. Only its
 | `make check-gds` | The layer check on the GDS (nothing on M8, M9, V7, V8, V9), after it has passed a tiny clean stream and failed one with an M8 wire |
 | `make views` | Hand-off views in `build/demux/views/`: GDS, final netlist, LEF abstract and pin order, Liberty and SPEF for the slow and fast corners, SDC for each mode |
 | `make signoff` | Everything to GDS, the layer check, the project's own checks (`flow/checks.mk`) and the whole sign-off run |
-| `make tech` | The trimmed technology LEF (M8, M9, V7, V8, V9 and their vias removed) |
+| `make tech` | The trimmed technology LEF (M8, M9, V7, V8, V9 and their vias removed), and the copy without Pad that OpenROAD reads |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains on a placed database |
 
 A stage reruns when the content of its inputs changes, not their dates.
@@ -100,8 +100,10 @@ above `OVERFLOW_LIMIT` (0.1%) is carried into detailed routing, without the
 repairs of that stage, unless `OVERFLOW_CONTINUE` is 0, and the detailed
 router stops after `ROUTE_ITERATIONS` (default 10), so that a whole pass ends
 within a working day while the routing is not clean. Signals are routed on M2
-to M6, because the detailed router crashes on M7 wires while the trimmed stack
-keeps the kit's Pad layer (see `flow/backend.mk`).
+to M7 and clock nets on M4 to M7. OpenROAD reads a copy of the trimmed LEF
+without the kit's Pad layer, because the detailed router crashes on M7 wires
+when Pad follows M7. The delivered trim is the one streamed to GDS and named
+in the sign-off configuration.
 
 ## Repository
 
