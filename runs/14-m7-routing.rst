@@ -171,5 +171,6 @@ No antenna violation was found in any case.
 router has routed M7 wires on the four-buffer case only, and the whole design
 was taken to global routing and no further, so its detailed route on M7, the
 DRC and LVS decks on the result and the stream of the whole design are not
-checked. With 0.11% left, the stage still skips its repairs. The horizontal
+checked, and sign-off has not yet seen a database of the new technology.
+With 0.11% left, the stage still skips its repairs. The horizontal
 overflow on M4 and M6 is the next limit.
