@@ -118,14 +118,196 @@ if {$length > $::env(SCAN_CHAIN_MAX)} {
 }
 
 # ----------------------------------------------------------------------------
+# Region guides
+# ----------------------------------------------------------------------------
+
+# Flops are named by unit, the first matching guide taking them. Other cells
+# join the guide of most of their labelled neighbours over nets of at most 24
+# pins, wave by wave, and a cell with a tie waits for the next wave. The west
+# region holds all of these units at 78% only, above the placement density,
+# so the allocator takes the channel guide but for its lookup, which stays
+# beside the lanes.
+set guide_units {
+    west    {g_lane* u_ce_writer.* u_ce_fifo.* u_ahb_slave.* u_reg_bridge_fabric.*
+             u_reset_sync_fabric* u_store_path.u_write_arbiter.* u_queue_alloc.u_lookup.*}
+    channel {u_queue_alloc.*}
+}
+set unit [dict create]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![[$inst getMaster] isSequential]} {
+        lappend gates $inst
+        continue
+    }
+    set label other
+    dict for {guide patterns} $guide_units {
+        foreach pattern $patterns {
+            if {$label eq "other" && [string match $pattern $name]} {
+                set label $guide
+            }
+        }
+    }
+    dict set unit $name $label
+}
+
+set neighbours [dict create]
+foreach inst $gates {
+    set name [$inst getName]
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+            continue
+        }
+        foreach peer [$net getITerms] {
+            set peer_name [[$peer getInst] getName]
+            if {$peer_name ne $name} {
+                lappend names $peer_name
+            }
+        }
+    }
+    dict set neighbours $name $names
+}
+
+set pending [dict keys $neighbours]
+while {[llength $pending] > 0} {
+    set waiting {}
+    set wave {}
+    foreach name $pending {
+        set votes [dict create]
+        foreach peer [dict get $neighbours $name] {
+            if {[dict exists $unit $peer]} {
+                dict incr votes [dict get $unit $peer]
+            }
+        }
+        set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+        if {[llength $ranked] == 0 || ([llength $ranked] > 2 && [lindex $ranked 1] == [lindex $ranked 3])} {
+            lappend waiting $name
+        } else {
+            lappend wave $name [lindex $ranked 0]
+        }
+    }
+    if {[llength $wave] == 0} {
+        break
+    }
+    dict for {name label} $wave {
+        dict set unit $name $label
+    }
+    set pending $waiting
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set members [dict create]
+set areas [dict create]
+dict for {guide patterns} $guide_units {
+    dict set members $guide {}
+    dict set areas $guide 0.0
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $unit $name] || [dict get $unit $name] eq "other"} {
+        continue
+    }
+    set guide [dict get $unit $name]
+    set master [$inst getMaster]
+    dict lappend members $guide $inst
+    dict set areas $guide [expr {[dict get $areas $guide] + ([$master getWidth] + 2 * $site_width) * [$master getHeight]}]
+}
+
+# The west guide is the west region less the CE FIFO macro, and the channel
+# guide the west end of the middle channel, sized to hold its cells at the
+# core's starting utilization of 0.5. Global placement fences every region,
+# so cells outside the groups are kept out of both.
+set halo 1080
+set core [$block getCoreArea]
+set field_x0 [$core xMax]
+set field_x1 [$core xMin]
+set middle_y0 [$core yMin]
+set middle_y1 [$core yMax]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    switch -glob -- [[$inst getMaster] getName] {
+        fakeram_256x128 {
+            set field_x0  [expr {min($field_x0, [$box xMin])}]
+            set field_x1  [expr {max($field_x1, [$box xMax])}]
+            if {[$box yMax] < [$core yCenter]} {
+                set middle_y0 [expr {max($middle_y0, [$box yMax])}]
+            } else {
+                set middle_y1 [expr {min($middle_y1, [$box yMin])}]
+            }
+        }
+        fakeregfile_64x64 {
+            set ce_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+lassign $ce_box ce_x0 ce_y0 ce_x1 ce_y1
+set west_x1 [expr {$field_x0 - $halo}]
+set channel_y0 [expr {$middle_y0 + $halo}]
+set channel_y1 [expr {$middle_y1 - $halo}]
+set channel_width [expr {[dict get $areas channel] / 0.5 / ($channel_y1 - $channel_y0)}]
+set channel_x1 [expr {min($west_x1 + int($channel_width), $field_x1 - 16 * $dbu)}]
+set guide_boxes [dict create \
+    west [list \
+        [list [$core xMin] [$core yMin] $west_x1 [expr {$ce_y0 - $halo}]] \
+        [list [$core xMin] [expr {$ce_y0 - $halo}] [expr {$ce_x0 - $halo}] [$core yMax]] \
+        [list [expr {$ce_x1 + $halo}] [expr {$ce_y0 - $halo}] $west_x1 [$core yMax]]] \
+    channel [list [list $west_x1 $channel_y0 $channel_x1 $channel_y1]]]
+
+# This placer spreads a group over the bounding box of its region and keeps
+# it off placement blockages only, not off the fixed cells or the sites
+# outside the region's boxes. One region around the west region and the
+# channel let the group onto the bank macros, so each guide gets a region of
+# its own, and a blockage covers the CE FIFO macro while the guides are in.
+set ce_blockage [odb::dbBlockage_create $block [expr {$ce_x0 - $halo}] [expr {$ce_y0 - $halo}] \
+    [expr {$ce_x1 + $halo}] [$core yMax]]
+set regions {}
+dict for {guide boxes} $guide_boxes {
+    set region [odb::dbRegion_create $block ${guide}_guide]
+    $region setRegionType INCLUSIVE
+    set guide_area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set guide_area [expr {$guide_area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set group [odb::dbGroup_create $region ${guide}_guide]
+    foreach inst [dict get $members $guide] {
+        $group addInst $inst
+    }
+    lappend regions $region $group
+    puts [format "global_place: %d cells (%.0f um2 padded) in the %s guide, %.0f %% of its area" \
+        [llength [dict get $members $guide]] [expr {[dict get $areas $guide] / $dbu / $dbu}] $guide \
+        [expr {100.0 * [dict get $areas $guide] / $guide_area}]]
+}
+puts [format "global_place: channel guide ends at x = %.1f um" [expr {double($channel_x1) / $dbu}]]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 # Routability estimates route on the trimmed stack only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-global_placement {*}$::env(GPL_ARGS) -density $::env(PLACE_DENSITY) \
+# Routability mode is dropped while the guides are in place. This version
+# inflates only the cells outside regions, and with the guide its snapshots
+# sent the wire length from 1.3e6 to 9e6 um.
+set gpl_args [lsearch -all -inline -not -exact $::env(GPL_ARGS) -routability_driven]
+global_placement {*}$gpl_args -density $::env(PLACE_DENSITY) \
     -pad_left 1 -pad_right 1
+
+# The guides leave with global placement, so that repair buffers and the
+# legalizer are free to use the whole core.
+foreach {region group} $regions {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+odb::dbBlockage_destroy $ce_blockage
 
 # Buffers that timing-driven placement keeps have no supply yet.
 global_connect
