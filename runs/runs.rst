@@ -28,4 +28,5 @@ Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      O
 11    Clock tree balance          tree        -328       -204        -48       --        --       --
 12    Second whole pass           routing     -547       -660        -48       0.23%     159,844  20,479
 13    Placement regions           stopped     --         --          --        --        --       --
+14    Placement guide             tree        -111       -42         -51       --        --       20,550
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================
