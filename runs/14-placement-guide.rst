@@ -8,8 +8,10 @@ Run 14: placement guide
 
 Global placement, placement and the clock tree of commit 607175e on the
 outline fixed at freeze, from the synthesis, floorplan and grid of run 13.
-The stages ran before the comment on the unit split was added to that
-commit, which changes no command. Every OpenROAD step ran at four threads.
+The stages ran before a comment on the unit split was added to that commit.
+Global placement was run again on the commit and wrote a database of the
+same content, so placement was not repeated. Every OpenROAD step ran at four
+threads.
 The references are the placed database of run 12 (commit d905b87), which
 ends placement at setup WNS -226.7 ps and TNS -105.0 ns at SS, and trial 2
 of run 13, whose legalizer did not finish.
@@ -156,14 +158,22 @@ instances, as in run 12, and left the hold WNS at FF 3.3 ps worse than run
 12's with 12% less hold TNS. The stage ended with 141,004 cells and took
 1,279 s.
 
-5 Not run
-=========
+5 Not run and open
+==================
 
 Global routing, congestion and detailed routing were not run on this
 placement. The legalized wire length is 6% above run 12's, and the west
 region now holds about 52% of its rows in cells, so congestion there is the
 first thing to check. The scan chains were not checked beyond their lengths.
 Chain 14 is 19,716 um long and chain 10 7,392 um, against 2,059 to 3,729 um
-for most others. The unit split between the two guides was chosen from areas
+for most others.
+
+Global placement warns that the density of 0.62 is too low for both guides
+(GPL-0302) and places them at uniform densities of 0.71 (west) and 0.78
+(channel). It counts its own padding and pin-area allowance (5,624 um2 in
+the channel against 4,803 um2 in the guide's sizing) and takes the area of
+every blockage in the core off each region. A longer channel guide, up to
+the limit of x = 296.9 um that the guide keeps from the field's east edge,
+was not tried. The unit split between the two guides was chosen from areas
 and tried once. The lanes are not ordered within the west guide, so lane 3
 is not south of lane 2 as the specification plans.
