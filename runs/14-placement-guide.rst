@@ -36,12 +36,12 @@ back-gap blockages fixed::
 
 The guide reached from the west edge to x = 296.9 um, so its bounding box
 held fourteen of the sixteen bank macros and their pin channels, and the
-group was spread over them at the placement density. Repair then put 4,342 of its buffers on the
-macros as well. Three of the four pin channels of the north row were already
-at 74% to 77% of their rows after global placement, so many of those cells
-found no free site within the legalizer's window of 500 sites and 100 rows
-(27 um either way). Each such cell searches the whole window before the
-legalizer gives up on it.
+group was spread over them at the placement density. Repair then put 4,342
+of its buffers on the macros as well. Three of the four pin channels of the
+north row were already at 74% to 77% of their rows after global placement,
+so many of those cells found no free site within the legalizer's window of
+500 sites and 100 rows (27 um either way). Each such cell searches the whole
+window before the legalizer gives up on it.
 
 Timed alone on trial 2's repaired database, ``detailed_placement`` was
 stopped by a 40-minute limit without finishing. A trace of the same database
