@@ -174,6 +174,7 @@ Global placement warns that the density of 0.62 is too low for both guides
 the channel against 4,803 um2 in the guide's sizing) and takes the area of
 every blockage in the core off each region. A longer channel guide, up to
 the limit of x = 296.9 um that the guide keeps from the field's east edge,
-was not tried. The unit split between the two guides was chosen from areas
+was started once and was killed in global placement when the machine ran
+short of memory, so it has no result. The unit split between the two guides was chosen from areas
 and tried once. The lanes are not ordered within the west guide, so lane 3
 is not south of lane 2 as the specification plans.
