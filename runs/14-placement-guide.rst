@@ -11,9 +11,8 @@ outline fixed at freeze, from the synthesis, floorplan and grid of run 13.
 The stages ran before a comment on the unit split was added to that commit.
 Global placement was run again on the commit and wrote a database of the
 same content, so placement was not repeated. Every OpenROAD step ran at four
-threads.
-The references are the placed database of run 12 (commit d905b87), which
-ends placement at setup WNS -226.7 ps and TNS -105.0 ns at SS, and trial 2
+threads. The references are the placed database of run 12 (commit d905b87),
+which ends placement at setup WNS -226.7 ps and TNS -105.0 ns at SS, and trial 2
 of run 13, whose legalizer did not finish.
 
 1 Cause
