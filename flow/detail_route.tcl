@@ -36,7 +36,12 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+# The router's last iteration is numbered from 0, so -droute_end_iter 1 ran
+# two iterations in run 15.
+if {$::env(ROUTE_ITERATIONS) < 1} {
+    error "detail_route: ROUTE_ITERATIONS must be at least 1"
+}
+detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter [expr {$::env(ROUTE_ITERATIONS) - 1}] \
     -verbose 1
 
 # Markers by rule and layer, from the router's last report
@@ -59,10 +64,22 @@ if {[file exists $reports/5_3_route_drc.rpt]} {
 
 set antenna_violations [check_antennas -report_file $reports/5_3_route_antenna.rpt]
 
+# The router's report holds at most 10,000 markers of a type, so a type at
+# that count is marked as a lower bound. The log's last violation table has
+# the full counts.
+set per_type {}
+dict for {key count} $rules {
+    dict incr per_type [lrange $key 0 end-1] $count
+}
 set handle [open $reports/5_3_route_drc.txt w]
 puts $handle [format "%-40s %8d" "router markers" $markers]
+puts $handle [format "%-40s %8d" "markers in the report" [tcl::mathop::+ 0 {*}[dict values $rules]]]
 foreach key [lsort [dict keys $rules]] {
-    puts $handle [format "%-40s %8d" "  $key" [dict get $rules $key]]
+    set note ""
+    if {[dict get $per_type [lrange $key 0 end-1]] >= 10000} {
+        set note " (type capped at 10000)"
+    }
+    puts $handle [format "%-40s %8d%s" "  $key" [dict get $rules $key] $note]
 }
 puts $handle [format "%-40s %8d" "antenna violations" $antenna_violations]
 close $handle
