@@ -10,8 +10,8 @@ import pya
 
 # def_file, gds_file, png_file, tech_file, lef_files, cell_gds_files and
 # allow_empty come from klayout -rd. The lists are separated by spaces.
-lefs = lef_files.split()
-cell_gds = cell_gds_files.split()
+lefs = [os.path.abspath(path) for path in lef_files.split()]
+cell_gds = [os.path.abspath(path) for path in cell_gds_files.split()]
 empty_allowed = [re.compile(pattern) for pattern in allow_empty.split()]
 
 
@@ -24,9 +24,13 @@ def fail(message):
 # DEF with the platform's layer map
 # ----------------------------------------------------------------------------
 
-# The technology file's own paths count from the folder of the DEF or of the
-# working directory, so the LEF list is given in full here. A LEF that is not
-# found costs the DEF its vias with a warning only.
+# LEF paths count from the DEF's folder, and a LEF that is not found costs the
+# DEF its vias with a warning only. Run 15 streamed every net without its
+# 2,150,862 vias that way, so the paths are made absolute and checked.
+missing_lefs = [path for path in lefs if not os.path.isfile(path)]
+if missing_lefs:
+    fail(f"LEF not found: {' '.join(missing_lefs)}")
+
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
@@ -71,10 +75,22 @@ for name in sorted(used):
 if missing:
     fail(f"no layout for {' '.join(missing)}")
 
-# The via cells of the DEF must have come through.
+# Every via of the LEFs that the DEF uses must have come through as a cell.
+lef_vias = set()
+for lef in lefs:
+    with open(lef) as handle:
+        for line in handle:
+            found = re.match(r"VIA\s+(\S+)", line)
+            if found:
+                lef_vias.add(found.group(1))
+with open(def_file) as handle:
+    def_text = handle.read()
+used_vias = {name for name in lef_vias if re.search(rf"\s{re.escape(name)}(\s|$)", def_text)}
+prefix = options.lefdef_config.via_cellname_prefix
+lost_vias = sorted(name for name in used_vias if not layout.has_cell(prefix + name))
+if not used_vias or lost_vias:
+    fail(f"{def_file} was read without the vias {' '.join(lost_vias) or 'of any LEF'}")
 vias = sum(1 for index in top.each_child_cell() if layout.cell(index).name not in macros)
-if vias == 0:
-    fail(f"{def_file} was read without its vias")
 
 # ----------------------------------------------------------------------------
 # Stream-out
