@@ -5,8 +5,11 @@
 interface demux_tb_if;
   logic          core_clk     = 1'b0;
   logic          fabric_clk   = 1'b0;
-  logic          core_rst_n   = 1'b0;
-  logic          fabric_rst_n = 1'b0;
+  // Resets start high and fall at 1 ps in power_up, so that the assertion
+  // edges count from a fall. A two-state simulator sees no edge on an input
+  // that starts low, and the synchronizers then clear only at a clock edge.
+  logic          core_rst_n   = 1'b1;
+  logic          fabric_rst_n = 1'b1;
   logic          test_mode    = 1'b0;
   logic          scan_en      = 1'b0;
   logic [15:0]   scan_in      = '0;
