@@ -39,11 +39,13 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $size}]
         continue
     }
-    if {[string match FILLER* [$master getName]]} {
+    # Filler and decap cells fill the rows left free, so they are no part of
+    # the utilization.
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
         continue
     }
     set area [expr {$area + $size}]
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match DECAP* [$master getName]]} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
         continue
     }
     incr logic
