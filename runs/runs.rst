@@ -10,7 +10,9 @@ Each run that decided something has a record beside this table. Setup figures
 are at the SS corner in the ``func`` mode, with ideal clocks before the tree.
 A dash marks a stage that the run did not reach. The area is the synthesized
 standard-cell area until a run places, and the placed area after. The DRC
-figure of run 12 is the detailed router's count after its first iteration.
+figure of run 12 is the detailed router's count after its first iteration,
+and that of run 15 after its second. Run 15's figures come from the whole
+sign-off run.
 
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================
 Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      Overflow  DRC      Std-cell area (um2)
@@ -29,5 +31,7 @@ Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      O
 12    Second whole pass           routing     -547       -660        -48       0.23%     159,844  20,479
 13    Placement regions           stopped     --         --          --        --        --       --
 14    M7 open to routing          groute      -532       -573        -146      0.11%     --       --
+15    Third whole pass            sign-off    -587       -627        -240      0.23%     86,280   21,283
 16    Placement guide             tree        -111       -42         -51       --        --       20,550
+17    Guides with M7 routing      groute      -423       -278        -157      0.77%     --       20,550
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================

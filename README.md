@@ -15,62 +15,70 @@ A descriptor for each SDU goes to RLC, which reads the lines back over a
 128-bit drain port. The core runs at 860.16 MHz and the AHB fabric at
 307.2 MHz.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placement of run 12 on the outline fixed at freeze: the
-16 banks in two rows with their pin channels, the hard blockages between
-back-to-back banks, flops in red and other cells in grey, the lanes in the
-west region and the descriptor macros in the east. No routed picture exists
-yet, because detailed routing has not finished.
+The picture is the routed layout of run 15, from its GDS: M2 to M6 wires
+over the 16 banks in two rows, the M6 and M7 straps of the grid, the lanes
+in the west region and the descriptor macros in the east. The wiring is
+dense over the middle of the macro field, where global routing overflowed.
 
 The specification, the interface datasheet, the design review and the
 integration notes are in `doc/`.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench and the flow are in place
-at full size, and the landing checks pass (`make ci` through `.ci/run` on a
-clean clone of commit ad88924 with an empty environment: 4 of 4 in 21
-minutes). The RTL was frozen at commit 10cd8b6 and has changed once since, for
-the reset term of the root gate enables, with the report behind it
-(specification, sections 5 and 8.1). The floorplan now takes the outline fixed
-at freeze. The second whole pass (run 12) is the latest: setup at SS is
--226.7 ps after placement and -328.2 ps after the tree and its repair, and
-hold at FF is -48.1 ps after hold repair capped at 1% of the instances. Global
-routing leaves 0.23% of its resource in overflow. The detailed router had
-159,844 violations after its first iteration, which took 29 minutes and the
-machine's 47 GB, and the pass was stopped in its second iteration. No routed
-database, GDS, hand-off view or whole sign-off run exists yet. Open items
-stand in `signoff/pending`, and the records are in `runs/`.
+The block is not signed off. The third whole pass (run 15, commit 70c12f7)
+is the first to reach the GDS, the hand-off views, the project's own checks
+and the whole sign-off run, and its verdict is `SIGNOFF FAIL`. Ten checks
+failed only because `signoff/pending` still held rows from before the pass,
+and eleven are open on the pass itself: rtl, structure, crossings, routing,
+ir, drc, lvs, slack, clocks, electrical and record. Each stands in
+`signoff/pending` with its figure. Setup at SS is -586.6 ps and hold at FF
+-240.3 ps, because global routing left 0.23% overflow, so no repair ran
+after the tree stage, and the detailed router left 86,280 markers after two
+iterations. The pass's GDS had lost its routing vias; the stream was fixed
+and made again, and sign-off's drc and lvs checks were run again on it.
+Since that pass the flow routes signals on M7 (run 14) and places the west
+units in region guides (run 16), which together gave 0.77% overflow at the
+edge between the guides (run 17), so the next pass needs room there. The
+RTL was frozen at commit 10cd8b6 and has changed once since, with its
+report reason (specification, sections 5 and 8.1). The landing checks pass
+(`make ci` through `.ci/run` on a clean clone of commit 466c189 with an
+empty environment: 4 of 4 in 20 minutes).
 
 The table gives each target of the specification against the latest
-measurement. Bench figures come from `signoff run signoff/demux.toml --only
-lock,design,bench,mutants,coverage` in `make ci` on commit ad88924. Placement
-and tree figures are the stage reports of run 12. Own check figures are `make
-own-checks` targets on the database named in the last column.
+measurement. Bench, coverage and mutant figures come from the whole sign-off
+run of run 15, and the other figures from that run unless the last column
+names another. Own check figures are `make own-checks` targets on run 15's
+final database and netlist.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Ingest throughput | at least 110 Gb/s (16 bytes per cycle) | 110.1 Gb/s over the burst window | bench `workload`, ad88924 |
-| Descriptor latency | at most 12 cycles | 11 cycles | bench `latency`, ad88924 |
-| Testbench runs | all pass | 12 of 12 | ad88924 |
-| Coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | ad88924 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | ad88924 |
-| Core clock, setup at SS | 860.16 MHz, no negative slack; within 5% (-58 ps) at placement | -226.7 ps after placement repair; -328.2 ps after the clock tree and its repair; -547.4 ps on the global routes | run 12 |
-| Fabric clock, setup at SS | 307.2 MHz | -17.0 ps worst path into the CE FIFO after placement | run 12 |
-| Hold at FF | no negative slack | -48.1 ps after the tree and hold repair capped at 1% of the instances | run 12 |
-| Placed cells | about 50,000 (estimate) | 135,845 at `QUEUES` 24 after placement, 140,284 after the tree | run 12 |
-| Macros | 19 | 16 banks, 2 descriptor regfiles, 1 CE regfile | run 12 |
-| Outline | rectangle 1.6:1 | 373.248 x 233.28 um die (1.600), core 368.928 x 228.96 um, fixed at freeze | run 12 |
-| Starting utilization | 53% | 48.4% of the fixed core at the floorplan, 52.2% after placement repair | run 12 |
-| SLVT share | at most 35% of cells | 1.8% after placement repair | run 12 |
-| Metal stack | signals M1 to M7, nothing on M8, M9, V7, V8, V9 | signals and clock set to route up to M7. On the run 12 tree database, global routing leaves 0.11% overflow with M7 and 0.23% without. Detailed routing on M7 is checked on a four-buffer case only | run 14 |
-| Idle power | at most 15% of full-load standard-cell power | 9.6% on the placed database of the RTL before the rework, typical corner, no clock tree | run 07 database |
-| Clock gating | at least 90% of flops behind gates | 99.2% of 19,913 flops (159 ungated, listed by the check) | run 08b database |
-| Four-state power-up | no control output unknown after reset | none unknown, on the RTL and the synthesized netlist (Icarus) | run 08b |
-| Scan | every chain shifts | 16 chains of 19,230 flops shift a pattern end to end in simulation | run 07 database |
-| Static IR drop | within 3% per rail | not measured | |
-| Sign-off | SIGNOFF PASS | not run in full: run 12 stopped in detailed routing | run 12 |
+| Ingest throughput | at least 110 Gb/s (16 bytes per cycle) | 110.1 Gb/s over the burst window | bench `workload`, run 15 |
+| Descriptor latency | at most 12 cycles | 11 cycles | bench `latency`, run 15 |
+| Testbench runs | all pass | 12 of 12 | run 15 |
+| Coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | run 15 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 15 |
+| Core clock, setup at SS | 860.16 MHz, no negative slack; within 5% (-58 ps) at placement | -586.6 ps routed (3,237 endpoints); -226.7 ps after placement. With the placement guides, -46.2 ps after placement and -111.0 ps after the tree (run 16) | run 15 |
+| Fabric clock, setup at SS | 307.2 MHz | -650.9 ps output setup in shift, from fabric_rst_n to irq | run 15 |
+| Hold | no negative slack | -240.3 ps at FF (5,432 endpoints), -284.8 ps at SS, with no hold repair after the tree's | run 15 |
+| Placed cells | about 50,000 (estimate) | 140,284 at `QUEUES` 24 after routing | run 15 |
+| Macros | 19 | 16 banks, 2 descriptor regfiles, 1 CE regfile | run 15 |
+| Outline | rectangle 1.6:1 | 373.248 x 233.28 um die (1.600), core 368.928 x 228.96 um, fixed at freeze | run 15 |
+| Utilization | 53% at the start | 48.4% of the fixed core at the floorplan, 53.1% routed (decap and filler cells left out) | run 15 |
+| SLVT share | at most 35% of cells | 1.8% | run 15 |
+| Metal stack | signals M1 to M7, nothing on M8, M9, V7, V8, V9 | nothing on M8, M9, V7, V8, V9 in the GDS. Run 15 routed on M2 to M6. The flow now routes up to M7 (0.11% overflow against 0.23% on the run 12 tree), but no M7 pass has been routed in detail | run 15, run 14 |
+| Routing | no open or short, the technology LEF's rules hold | 14,040 shorts, 86,280 router markers | run 15 |
+| DRC | the kit's deck finds nothing | 6,692 markers in 14 rules in the deck's sampled windows (183 of 912), on the restreamed GDS | run 15 |
+| LVS | every pin and port on its net | 1,526 shorts, one of them joining VDD and VSS; no open, on the restreamed GDS | run 15 |
+| Idle power | at most 15% of full-load standard-cell power | 7.91% (3.253 mW idle against 41.122 mW at full load), typical corner | run 15, bench of 6c2f533 |
+| Clock gating | at least 90% of flops behind gates | 99.20% of 19,914 flops (160 ungated, listed by the check) | run 15 |
+| Four-state power-up | no control output unknown after reset | none unknown, on the RTL, the synthesized and the final netlist (Icarus) | run 15 |
+| Scan | every chain shifts | 16 chains of 19,862 flops shift a pattern end to end in simulation | run 15 |
+| Static IR drop | within 3% per rail | VSS 3.30% (23.1 mV), VDD within the limit | run 15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, see `signoff/pending` | run 15 |
+
+The design has one level, so no check of timing across a hierarchy applies.
 
 ## Building and testing
 
