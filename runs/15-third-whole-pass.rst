@@ -166,7 +166,11 @@ record         open          runs/signoff.csv has no row yet
 Bench (12 of 12), coverage (100% of lines, 99.3% of branches), mutants (28
 of 30, 20 of 20), design, size, sdc, constrained and exceptions passed. The
 stale rows have been taken out of ``signoff/pending`` and a row with its
-figure added for each open check.
+figure added for each open check. The 25 unread inputs are AHB address bits
+1:0, the transfer size, htrans[0] and write data bits 31:13, which the
+interface datasheet (sections 2.5 and 5.2) leaves unused. They are now listed
+under ``[[allow]]`` with those reasons, and ``signoff run --only structure``
+on this pass's netlist then passed all but the stale row.
 
 5 Own checks
 ============
@@ -209,9 +213,9 @@ miss is now known. What remains open:
   each iteration takes about 43 minutes, so a clean route needs far fewer
   markers going in.
 - Hold and setup repair after global routing have not run on any pass.
-- The unread inputs, the crossing entries and the RTL differences at the
-  CE FIFO macro are configuration or design items that this pass found.
-  None of them was traced here.
+- The crossing entries and the RTL differences at the CE FIFO macro are
+  configuration or design items that this pass found. Neither was traced
+  here.
 - The slew misses (7,231 pins at SS, worst 7.09 ns) were not traced to a
   net or cause.
 - ``runs/signoff.csv`` is not written, since the next pass moves every main

@@ -114,6 +114,33 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database, and test_mode only opens clock gates and bypasses reset synchronizers for test"
 
 # ----------------------------------------------------------------------------
+# Inputs that the design does not read
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "registers are words at word addresses, so address bits 1:0 are ignored (interface datasheet, section 2.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hsize"]
+reason = "every transfer is taken as a word, so the transfer size is not read (interface datasheet, section 2.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a transfer starts on htrans[1] alone; IDLE and BUSY get the same zero-wait OKAY, and NONSEQ and SEQ the same access (interface datasheet, section 2.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+          "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above bit 12 (Q_SIZE, interface datasheet, section 5.2), and unused bits read as 0"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

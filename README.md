@@ -32,8 +32,10 @@ is the first to reach the GDS, the hand-off views, the project's own checks
 and the whole sign-off run, and its verdict is `SIGNOFF FAIL`. Ten checks
 failed only because `signoff/pending` still held rows from before the pass,
 and eleven are open on the pass itself: rtl, structure, crossings, routing,
-ir, drc, lvs, slack, clocks, electrical and record. Each stands in
-`signoff/pending` with its figure. Setup at SS is -586.6 ps and hold at FF
+ir, drc, lvs, slack, clocks, electrical and record. The 25 unread inputs
+of structure are since listed with their reasons from the interface
+datasheet, and structure passes on run 15's netlist (`--only structure`).
+The other ten stand in `signoff/pending` with their figures. Setup at SS is -586.6 ps and hold at FF
 -240.3 ps, because global routing left 0.23% overflow, so no repair ran
 after the tree stage, and the detailed router left 86,280 markers after two
 iterations. The pass's GDS had lost its routing vias; the stream was fixed
