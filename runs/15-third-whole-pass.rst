@@ -170,7 +170,12 @@ figure added for each open check. The 25 unread inputs are AHB address bits
 1:0, the transfer size, htrans[0] and write data bits 31:13, which the
 interface datasheet (sections 2.5 and 5.2) leaves unused. They are now listed
 under ``[[allow]]`` with those reasons, and ``signoff run --only structure``
-on this pass's netlist then passed all but the stale row.
+on this pass's netlist then passed all but the stale row. The crossing
+entries named the RTL's registers (``request_q``, ``write_q``), which the
+netlist does not hold. Named after the netlist's registers, with the relayed
+core reset moved to the reset scheme, they matched every crossing, and
+``signoff run --only crossings`` passed all but the stale row, with the
+synchronizer, reset and qualified structures checked.
 
 5 Own checks
 ============
@@ -213,9 +218,8 @@ miss is now known. What remains open:
   each iteration takes about 43 minutes, so a clean route needs far fewer
   markers going in.
 - Hold and setup repair after global routing have not run on any pass.
-- The crossing entries and the RTL differences at the CE FIFO macro are
-  configuration or design items that this pass found. Neither was traced
-  here.
+- The RTL differences at the CE FIFO macro's write data in cycle 0 were
+  not traced.
 - The slew misses (7,231 pins at SS, worst 7.09 ns) were not traced to a
   net or cause.
 - ``runs/signoff.csv`` is not written, since the next pass moves every main

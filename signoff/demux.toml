@@ -153,8 +153,9 @@ reason = "each reset input is asserted at once and released through its own two-
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_reset_sync_core.reset_pipe_second", "u_reset_sync_fabric.reset_pipe_second"]
-reason = "each domain's retimed reset is relayed into the other domain through a reset synchronizer there"
+from   = ["u_reset_sync_core.reset_pipe_second_reg", "u_reset_sync_fabric.reset_pipe_second_reg",
+          "u_reset_relay_core.reset_pipe_second_reg"]
+reason = "each domain's retimed reset, and the relayed core reset, enter a reset synchronizer in the other domain"
 
 [[crossing]]
 scheme = "other"
@@ -164,14 +165,14 @@ reason = "in shift, test_mode bypasses the reset synchronizers so that the reset
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ce_fifo.write_gray_q", "u_ce_fifo.read_gray_q", "u_reg_bridge_fabric.request_q",
-          "u_reg_bridge_core.ack_toggle_q", "u_core_regs.errors", "u_reset_relay_core.reset_pipe_second"]
-reason = "Gray pointers of the CE FIFO, the request and acknowledge toggles of the register bridge, the sticky error bits and the relayed core reset each enter a two-flop synchronizer"
+from   = ["u_ce_fifo.write_gray_q[*]_reg", "u_ce_fifo.read_gray_q[*]_reg", "u_reg_bridge_fabric.request_toggle_reg",
+          "u_reg_bridge_core.ack_toggle_reg", "u_core_regs.errors[*]_reg"]
+reason = "Gray pointers of the CE FIFO, the request and acknowledge toggles of the register bridge and the sticky error bits each enter a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_bridge_fabric.write_q", "u_reg_bridge_fabric.address_q", "u_reg_bridge_fabric.wdata_q",
-          "u_reg_bridge_core.ack_rdata_q"]
+from   = ["u_reg_bridge_fabric.request_write_reg", "u_reg_bridge_fabric.request_address[*]_reg",
+          "u_reg_bridge_fabric.request_wdata[*]_reg", "u_reg_bridge_core.ack_rdata[*]_reg"]
 reason = "address, data and read data are held from request to acknowledge and captured only once the synchronized toggle shows them"
 
 # ----------------------------------------------------------------------------

@@ -34,8 +34,9 @@ failed only because `signoff/pending` still held rows from before the pass,
 and eleven are open on the pass itself: rtl, structure, crossings, routing,
 ir, drc, lvs, slack, clocks, electrical and record. The 25 unread inputs
 of structure are since listed with their reasons from the interface
-datasheet, and structure passes on run 15's netlist (`--only structure`).
-The other ten stand in `signoff/pending` with their figures. Setup at SS is -586.6 ps and hold at FF
+datasheet, and the crossing entries now name the netlist's registers. Both
+checks pass on run 15's netlist (`--only structure` and `--only crossings`).
+The other nine stand in `signoff/pending` with their figures. Setup at SS is -586.6 ps and hold at FF
 -240.3 ps, because global routing left 0.23% overflow, so no repair ran
 after the tree stage, and the detailed router left 86,280 markers after two
 iterations. The pass's GDS had lost its routing vias; the stream was fixed
