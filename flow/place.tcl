@@ -18,8 +18,13 @@ set block [ord::get_db_block]
 
 estimate_parasitics -placement
 
+# The func mode holds test_mode by case analysis, and buffer_ports and
+# repair_design then leave its port driving every test mux (220 pins and
+# 7.09 ns of slew at SS in run 15), so it is freed while they run.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(REPAIR_TNS)
