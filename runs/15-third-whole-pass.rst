@@ -220,7 +220,10 @@ miss is now known. What remains open:
 - Hold and setup repair after global routing have not run on any pass.
 - The RTL differences at the CE FIFO macro's write data in cycle 0 were
   not traced.
-- The slew misses (7,231 pins at SS, worst 7.09 ns) were not traced to a
-  net or cause.
+- The worst slew misses (7.09 ns at SS) are on the 220 sinks of the
+  test_mode port. The func mode holds test_mode by case analysis, so
+  buffer_ports and repair_design had left it unbuffered. Placement now frees
+  it for them, and it drives one BUFx12 (placement of d1627ab again, same
+  slack, 136,365 cells). The other slew misses were not traced.
 - ``runs/signoff.csv`` is not written, since the next pass moves every main
   figure.
