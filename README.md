@@ -46,7 +46,7 @@ units in region guides (run 16), which together gave 0.77% overflow at the
 edge between the guides (run 17), so the next pass needs room there. The
 RTL was frozen at commit 10cd8b6 and has changed once since, with its
 report reason (specification, sections 5 and 8.1). The landing checks pass
-(`make ci` through `.ci/run` on a clean clone of commit 466c189 with an
+(`make ci` through `.ci/run` on a clean clone of commit a128c28 with an
 empty environment: 4 of 4 in 20 minutes).
 
 The table gives each target of the specification against the latest
