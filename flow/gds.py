@@ -49,13 +49,18 @@ if top is None:
 
 # Each LEF macro's abstract is replaced by its layout from the kit. The SRAM
 # abstracts have none and are streamed as empty cells.
-macros = set()
-for lef in lefs:
-    with open(lef) as handle:
-        for line in handle:
-            found = re.match(r"\s*MACRO\s+(\S+)", line)
-            if found:
-                macros.add(found.group(1))
+def lef_names(pattern):
+    names = set()
+    for lef in lefs:
+        with open(lef) as handle:
+            for line in handle:
+                found = re.match(pattern, line)
+                if found:
+                    names.add(found.group(1))
+    return names
+
+
+macros = lef_names(r"\s*MACRO\s+(\S+)")
 
 used = set()
 for index in top.each_child_cell():
@@ -76,13 +81,7 @@ if missing:
     fail(f"no layout for {' '.join(missing)}")
 
 # Every via of the LEFs that the DEF uses must have come through as a cell.
-lef_vias = set()
-for lef in lefs:
-    with open(lef) as handle:
-        for line in handle:
-            found = re.match(r"VIA\s+(\S+)", line)
-            if found:
-                lef_vias.add(found.group(1))
+lef_vias = lef_names(r"VIA\s+(\S+)")
 with open(def_file) as handle:
     def_text = handle.read()
 used_vias = {name for name in lef_vias if re.search(rf"\s{re.escape(name)}(\s|$)", def_text)}
