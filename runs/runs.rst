@@ -60,4 +60,6 @@ Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      O
 31    Channel trials              routing     -330       -216        +10       0.029%    101,808  --
 32    Unit branches of the tree   groute      -348       -141        +0        0.029%    --       --
 33    Router with layer cuts      routing     -477       -291        -30       0.029%    4,895    --
+34    Landed tree routed          routing     -402       -211        -9        0.030%    5,949    --
+35    Placement wire model        groute      -260       -109        +5        0.032%    --       --
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================
