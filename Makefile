@@ -107,8 +107,11 @@ $(STAMP_DIR)/global_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
 $(BUILD_DIR)/3_gpl.odb: $(STAMP_DIR)/global_place.stamp
 	$(TIMED) $(OPENROAD) flow/global_place.tcl -log $(LOG_DIR)/3_gpl.log
 
+# Placement repair scales the signal wire model (flow/place.tcl).
+export PLACE_WIRE_SCALE ?= 1.35
+
 $(STAMP_DIR)/place.stamp: $(BUILD_DIR)/3_gpl.odb FORCE
-	$(STAMP) $@ -set REPAIR_TNS=$(REPAIR_TNS) flow/place.tcl flow/image.py flow/open.tcl \
+	$(STAMP) $@ -set REPAIR_TNS=$(REPAIR_TNS) -set PLACE_WIRE_SCALE=$(PLACE_WIRE_SCALE) flow/place.tcl flow/image.py flow/open.tcl \
 	    flow/timing.tcl flow/config.mk $(SDC_FILES) $(BUILD_DIR)/3_gpl.odb
 
 $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place.stamp

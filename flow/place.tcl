@@ -26,6 +26,22 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
+# Setup is repaired on signal wires estimated longer than their Steiner
+# trees, because the channel's nets detour on the routes. On run 32's global
+# routes, the endpoints failing by over 150 ps read 172 ps better on
+# placement parasitics (median), and 37 ps worse with the wire model scaled
+# by 1.5. Slew and capacitance repair keep the kit's model, since on the
+# scaled one they added 5,760 buffers and nearly tripled the overflow (run 35).
+set handle [open $::env(SET_RC) r]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> resistance capacitance]} {
+        set_wire_rc -signal \
+            -resistance  [expr {$resistance * $::env(PLACE_WIRE_SCALE)}] \
+            -capacitance [expr {$capacitance * $::env(PLACE_WIRE_SCALE)}]
+    }
+}
+close $handle
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(REPAIR_TNS)
 
