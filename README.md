@@ -91,7 +91,10 @@ Open, with the run that measured each:
   against -329.9 ps and -216.3 ns with 3,332, and the landed commit's
   stage at eight threads ends at -308.2 ps and -144.6 ns (run 32). Setup
   repair did not finish a pass after the tree in 33 minutes (run 31) or on
-  the global routes in an hour (run 32), and stays off.
+  the global routes in an hour (run 32), and stays off. The placement
+  stage now repairs setup on a signal wire model scaled by 1.35, which
+  takes the global route stage to -260.1 ps and -108.5 ns at four threads
+  with overflow at 0.032% (run 35, commit 40c6293).
 - Routing, DRC and LVS. Run 15 had 14,040 shorts, 6,692 DRC markers in
   judged rules and 1,526 LVS shorts. The router's markers lie in the middle
   channel, mostly end-of-line keep-out, shorts and spacing on M2 and M3
@@ -103,7 +106,9 @@ Open, with the run that measured each:
   Its ten iterations end at 4,895 markers, 876 of them shorts, against
   8,555 with the kit's cuts on run 22's tree (runs 27 and 33). That routed database, with
   run 30's tree, reads -477.0 ps of setup, 147 ps worse than on its global
-  routes, and -29.8 ps of hold at FF (run 33).
+  routes, and -29.8 ps of hold at FF (run 33). The landed tree's global
+  route ends at 5,949 markers (1,098 metal shorts) and reads -401.5 ps and
+  -210.5 ns of setup and -8.9 ps of hold at FF routed (run 34).
 - Clocks: port-register skew and clock-pin slew at TT (run 15), met at the
   tree stage on placement parasitics (run 25) and not yet measured routed.
 - Mutants: two survivors of run 15's draw are recorded in run 18.
