@@ -33,17 +33,21 @@ set_case_analysis 0 [get_ports test_mode]
 # by 1.5. Slew and capacitance repair keep the kit's model, since on the
 # scaled one they added 5,760 buffers and nearly tripled the overflow (run 35).
 set handle [open $::env(SET_RC) r]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> resistance capacitance]} {
-        set_wire_rc -signal \
-            -resistance  [expr {$resistance * $::env(PLACE_WIRE_SCALE)}] \
-            -capacitance [expr {$capacitance * $::env(PLACE_WIRE_SCALE)}]
-    }
-}
+set found [regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} \
+    [read $handle] -> resistance capacitance]
 close $handle
+if {!$found} {
+    error "place: no signal wire model in $::env(SET_RC)"
+}
+set_wire_rc -signal \
+    -resistance  [expr {$resistance * $::env(PLACE_WIRE_SCALE)}] \
+    -capacitance [expr {$capacitance * $::env(PLACE_WIRE_SCALE)}]
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(REPAIR_TNS)
+
+# Reports use the kit's model, as the later stages do.
+set_wire_rc -signal -resistance $resistance -capacitance $capacitance
 
 # ----------------------------------------------------------------------------
 # Legal placement

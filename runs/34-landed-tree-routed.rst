@@ -36,7 +36,7 @@ Iteration  Markers      Run 33
 The stage's marker report (``5_3_route_drc.txt``) lists 1,098 metal shorts
 (583 on M2, 273 on M3, 158 on M4, 46 on M5, 30 on M6, 8 on M7) and 50 cut
 shorts. End-of-line keep-out on M2 (1,380), M3 (592) and M4 (438) is the
-largest class. The unit branches did not change where the router ends.
+largest class. The classes are those of run 33, and the count ends 1,054 higher.
 
 2 Routed timing
 ===============
@@ -73,10 +73,11 @@ The core reset reaches the allocator's contexts through a chain of nine
 slew repair buffers (``load_slew11321`` to ``load_slew11330``), each driving
 9 to 29 loads and the next buffer, 642 ps after the clock at the far end.
 The allocator takes the domain's reset itself, where the lanes, the east
-ports and the store path take a copy of their own. The lanes' paths into the
-lookup launch from a clock about 70 ps later than the lookup's, since the
-lane gates stand at the root in the channel and their sinks lie 140 um to
-the west.
+ports and the store path take a copy of their own. On run 30's worst lane path
+into the lookup, timed on placement parasitics in run 31, the launch clock
+arrived 72.7 ps after the capture clock. The lane gates stand at the root in
+the channel, and their sinks lie about 140 um to the west (the tree stage's
+root report).
 
 4 Not run
 =========

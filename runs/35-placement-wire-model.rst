@@ -41,7 +41,10 @@ global placement at four threads, in a clone of its own. The 1.5 trial was
 stopped once its global route read -594.8 ps before repair. In the first
 trial the scaled model also drove ``repair_design``, which added 19,565
 buffers against 13,805. In the second only ``repair_timing`` used it. The
-baseline is run 32's merged trial at four threads on run 30's placement.
+baseline is run 32's merged trial at four threads on run 30's placement,
+which ran at eight threads, so the placement stage's thread count differs
+between the baseline and the trials. The placement row is on the scaled
+model. The merged stage sets the kit's model back before its reports.
 
 ================================  =========  =========  =========  ========
 Figure                            Baseline   Scale 1.35 Timing     Scale 1.5
