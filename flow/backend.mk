@@ -17,16 +17,23 @@ export FAST_LIBS            = $(LIB_SOURCE)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.l
 export SETUP_MARGIN_PS     ?= 10
 export HOLD_MARGIN_PS      ?= 10
 
-# Setup repair after the tree and at global route is off until the placed
-# design is near timing. On the 6,552 failing endpoints of the first tree,
-# repair of all of them ran for over 30 minutes without ending, and repair
-# of the worst endpoint alone for 14 minutes, or for 11 with 100 passes, the
-# last of them spent undoing its passes. The misses come from logic depth
-# (-555 ps with ideal clocks) and tree skew, which sizing cannot mend.
-# SETUP_REPAIR_PASSES above 0 turns the repair on, over SETUP_REPAIR_TNS
-# percent of the failing endpoints.
+# Setup repair after the tree is off. It was left off while the placed
+# design missed timing by far: on the 6,552 failing endpoints of the first
+# tree, repair of all of them ran for over 30 minutes without ending, and
+# repair of the worst endpoint alone for 14 minutes, or for 11 with 100
+# passes, the last of them spent undoing its passes. SETUP_REPAIR_PASSES
+# above 0 turns it on, over SETUP_REPAIR_TNS percent of the failing
+# endpoints.
 export SETUP_REPAIR_TNS    ?= 0
 export SETUP_REPAIR_PASSES ?= 0
+
+# The tree stage now ends within 20 ps of timing on placement parasitics,
+# and the global routes lose 130 to 200 ps against it, on nets that route
+# longer than placement estimated and keep weak drivers (an OR2x2 into
+# 66 fF at 377 ps of slew, run 38). Setup is repaired on the global routes
+# over every failing endpoint.
+export GROUTE_SETUP_REPAIR_TNS    ?= 100
+export GROUTE_SETUP_REPAIR_PASSES ?= 10000
 
 # Hold repair stops once its buffers reach this share of the instances. The
 # first tree left 10,214 endpoints short of hold at FF by up to 172 ps, from
@@ -132,7 +139,8 @@ $(BUILD_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts.stamp $(REPAIR_LIBS) | $(REPORT_DIR) 
 
 $(STAMP_DIR)/groute.stamp: $(BUILD_DIR)/5_1_cts.odb FORCE
 	$(STAMP) $@ -set SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) -set HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	    -set SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) -set SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) \
+	    -set GROUTE_SETUP_REPAIR_TNS=$(GROUTE_SETUP_REPAIR_TNS) \
+	    -set GROUTE_SETUP_REPAIR_PASSES=$(GROUTE_SETUP_REPAIR_PASSES) \
 	    -set HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
 	    -set OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) -set GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) \
 	    -set OVERFLOW_CONTINUE=$(OVERFLOW_CONTINUE) -set "GROUTE_LAYER_CUTS=$(GROUTE_LAYER_CUTS)" \

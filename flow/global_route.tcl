@@ -143,10 +143,20 @@ if {$overflow_pct <= $::env(OVERFLOW_LIMIT)} {
     }
     puts "repair_design: [expr {[llength [$block getInsts]] - $instances}] cells added"
 
-    if {$::env(SETUP_REPAIR_PASSES) > 0} {
-        repair_on_routes "after setup repair" {
-            repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES) \
-                -setup_margin $::env(SETUP_MARGIN_PS)
+    # Setup repair, too, times the nets that it changes on placement
+    # estimates. One round ended at +10.2 ps by its own count and at -74.6 ps
+    # on the new routes (run 38), so it runs again while endpoints fail.
+    # Buffer removal is skipped, because the incremental router stopped on
+    # the first net that a removal merged (GRT-0013, net not present in
+    # FastRouteCore structures, run 38).
+    set setup_rounds 2
+    for {set round 1} {$round <= $setup_rounds && $::env(GROUTE_SETUP_REPAIR_PASSES) > 0} {incr round} {
+        repair_on_routes "after setup repair $round" {
+            repair_timing -setup -skip_buffer_removal -repair_tns $::env(GROUTE_SETUP_REPAIR_TNS) \
+                -max_passes $::env(GROUTE_SETUP_REPAIR_PASSES) -setup_margin $::env(SETUP_MARGIN_PS)
+        }
+        if {[sta::worst_slack_scene slow max] >= 0.0} {
+            break
         }
     }
 
