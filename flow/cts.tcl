@@ -596,63 +596,6 @@ proc split_far_pins {} {
 lassign [split_far_pins] far_sinks far_added far_moves
 puts "cts: $far_sinks far clock pins, $far_added buffers added beside them and $far_moves drivers moved"
 
-# A far buffer moves the wire out to its group onto its feed net. On the
-# sparse free branch over the field, ten of them made the feed net 159 fF
-# with 231 ps of slew at SS on the global routes, and its registers, the
-# reset copies and core register flags among them, were clocked about 90 ps
-# after the median of the lane and lookup registers that they launch into
-# (run 38). Where a feed net's slew at SS is over 60 ps, each far buffer
-# more than 40 um from the net's driver is fed through a BUFx12f beside the
-# driver, which carries the wire out to it.
-set feed_slew_limit 60.0
-set feed_repeaters  0
-
-proc feed_far_buffers {} {
-    set db    [ord::get_db]
-    set block [ord::get_db_block]
-    estimate_parasitics -placement
-    set feeds {}
-    foreach inst [$block getInsts] {
-        if {[string match clock_far_* [$inst getName]]} {
-            dict lappend feeds [[$inst findITerm A] getNet] $inst
-        }
-    }
-    set added 0
-    dict for {net buffers} $feeds {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || [string match clock_feed_* [[$driver getInst] getName]]} {
-            continue
-        }
-        set driver_inst [$driver getInst]
-        set pin [get_pins "[$driver_inst getName]/[[$driver getMTerm] getName]"]
-        if {[get_property $pin slew_max_rise] <= $::feed_slew_limit} {
-            continue
-        }
-        lassign [$driver_inst getLocation] driver_x driver_y
-        foreach buffer $buffers {
-            lassign [$buffer getLocation] x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) <= $::far_distance} {
-                continue
-            }
-            set name clock_feed_$::feed_repeaters
-            set repeater [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] $name]
-            set output [odb::dbNet_create $block clock_feed_net_$::feed_repeaters]
-            $output setSigType CLOCK
-            [$repeater findITerm A] connect $net
-            [$repeater findITerm Y] connect $output
-            set input [$buffer findITerm A]
-            $input disconnect
-            $input connect $output
-            $repeater setLocation $driver_x $driver_y
-            $repeater setPlacementStatus PLACED
-            incr ::feed_repeaters
-            incr added
-        }
-    }
-    return $added
-}
-puts "cts: [feed_far_buffers] far buffers fed through a repeater beside their feed net's driver"
-
 global_connect
 detailed_placement
 
@@ -878,7 +821,6 @@ puts "trim: [llength $removed] delay buffers removed"
 
 lassign [split_far_pins] far_sinks far_added far_moves
 puts "cts: $far_sinks far clock pins after the trim, $far_added buffers added beside them and $far_moves drivers moved"
-puts "cts: [feed_far_buffers] far buffers fed through a repeater after the trim"
 global_connect
 detailed_placement
 
