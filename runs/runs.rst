@@ -67,4 +67,5 @@ Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      O
 35    Placement wire model        groute      -260       -109        +5        0.032%    --       --
 36    Placement repair, branches  groute      -200       -32         +4        0.034%    --       --
 37    Allocator copies, clocks    groute      -144       -25         +2        0.040%    --       --
+38    Setup repair on routes      groute      -74        -4          +2        0.040%    --       --
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================

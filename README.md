@@ -32,8 +32,8 @@ The block is not signed off. The last whole sign-off run is run 15's
 `signoff/pending` with their figures and causes. The RTL was frozen at
 commit 10cd8b6 and has changed three times since, each with its report
 reason (specification, sections 1.1, 4.4, 5 and 8.1). The landing checks
-pass (`make ci` through `.ci/run` on a clean clone of commit 7b317c2 with an
-empty environment: 4 of 4 in 22 minutes).
+pass (`make ci` through `.ci/run` on a clean clone of commit 861fb8c with an
+empty environment: 4 of 4 in 19 minutes).
 
 The fifth whole pass (run 30, commit fcf363d) ran the current flow from
 synthesis into detailed routing: setup -12.6 ps after placement, -89.9 ps
@@ -83,19 +83,20 @@ Closed since run 15:
 
 Open, with the run that measured each:
 
-- Setup on the global routes. The global route stage ends at -143.7 ps and
-  -24.6 ns at SS after its repairs, with hold +2.1 ps at FF from 770 hold
-  cells and overflow at 0.040% (run 37, trial f, the flow of commit
-  81742d1 from the placement of commit 4fdc895, which a rebuild reproduced
-  byte for byte; commit 504d5b7 then removes five dead clock buffers from
-  the tree, not yet run). The store path's reset copy into the lanes' SDU queues
-  (165 endpoints, -113.5 ps), the core registers into the allocator's lookup
-  (-143.7 ps), the write arbiter into the store path (-132.5 ps) and the
-  allocator's grant into its lookup (-113.7 ps) lead the 679 failing
-  endpoints. The allocator's tree is balanced on the tree stage's estimate,
-  and its levels in the middle channel are still slower on the routes.
-  Detailed routing waits until the stage is within about 30 ps. The steps
-  from run 30's -299.4 ps are in runs 31 to 37.
+- Setup on the global routes. The global route stage now repairs setup on
+  the routes (commit c555762). On run 37's trial f tree one round of it took
+  the stage from -143.7 ps and -23.8 ns after repair_design to -74.3 ps and
+  -4.3 ns at SS, with hold +2.1 ps at FF from 765 hold cells and overflow at
+  0.040% (run 38, trial a). The allocator's register read (-74.3 ps, its
+  decode flop clocked 160 ps after the read data flop), the grant into the
+  lookup (80 endpoints, -68.7 ps) and the lanes' resolve into the lookup
+  (55, -51.3 ps) lead the 230 failing endpoints. The landed flow runs a
+  second round while endpoints fail, and its whole run on the landed tree
+  had not ended when this record was written (run 38). Detailed routing
+  waits until the stage is within about 30 ps with no overflow. The
+  overflow lies in the allocator's lookup, context and grant buses in its
+  channel guide (run 38). The steps from run 30's -299.4 ps are in runs 31
+  to 38.
 - Routing, DRC and LVS. Run 15 had 14,040 shorts, 6,692 DRC markers in
   judged rules and 1,526 LVS shorts. The router's markers lie in the middle
   channel, mostly end-of-line keep-out, shorts and spacing on M2 and M3
@@ -119,7 +120,7 @@ Open, with the run that measured each:
 The table gives each target of the specification against the latest
 measurement, with the run that gave it in the last column. Routed and
 sign-off figures are those of run 15, the last pass that reached sign-off.
-Placement, tree and global route figures of run 30 stand beside them.
+Placement, tree and global route figures of later runs stand beside them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -128,9 +129,9 @@ Placement, tree and global route figures of run 30 stand beside them.
 | Testbench runs | all pass | 12 of 12 | run 15 |
 | Coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | run 15 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 15 |
-| Core clock, setup at SS | 860.16 MHz, no negative slack; within 5% (-58 ps) at placement | -586.6 ps routed (3,237 endpoints) in run 15. Run 30: -12.6 ps after placement, -89.9 ps after the tree, -440.1 ps on the global routes before repair and -299.4 ps after the stage's repairs. Run 32: -81.6 ps after the tree, -348.1 ps after the global route stage's repairs, on the present derates | run 15, run 30, run 32 |
+| Core clock, setup at SS | 860.16 MHz, no negative slack; within 5% (-58 ps) at placement | -586.6 ps routed (3,237 endpoints) in run 15. Run 30: -12.6 ps after placement, -89.9 ps after the tree, -440.1 ps on the global routes before repair and -299.4 ps after the stage's repairs. Run 32: -81.6 ps after the tree, -348.1 ps after the global route stage's repairs, on the present derates. Run 38: -74.3 ps and -4.3 ns after the global route stage with one round of setup repair on the routes | run 15, run 30, run 32, run 38 |
 | Fabric clock, setup at SS | 307.2 MHz | -650.9 ps output setup in shift in run 15, from fabric_rst_n to irq, which the shift mode's reset case analysis removes | run 15 |
-| Hold | no negative slack | -240.3 ps at FF (5,432 endpoints), -284.8 ps at SS routed in run 15. Run 30: +5.2 ps at FF and +7.5 ps at SS after the tree stage's repair, -138.4 ps at FF on the global routes before repair, +7.0 ps at FF and +14.9 ps at SS after the stage's repairs (3,421 hold cells). Run 32: +0.1 ps at FF and +8.3 ps at SS after the stage's repairs (770 hold cells) | run 15, run 30, run 32 |
+| Hold | no negative slack | -240.3 ps at FF (5,432 endpoints), -284.8 ps at SS routed in run 15. Run 30: +5.2 ps at FF and +7.5 ps at SS after the tree stage's repair, -138.4 ps at FF on the global routes before repair, +7.0 ps at FF and +14.9 ps at SS after the stage's repairs (3,421 hold cells). Run 32: +0.1 ps at FF and +8.3 ps at SS after the stage's repairs (770 hold cells). Run 38: +2.1 ps at FF and +6.1 ps at SS after them (765 hold cells) | run 15, run 30, run 32, run 38 |
 | Placed cells | about 50,000 (estimate) | 140,284 at `QUEUES` 24 after routing in run 15; 136,399 after placement and 143,909 after the tree in run 30 | run 15, run 30 |
 | Macros | 19 | 16 banks, 2 descriptor regfiles, 1 CE regfile | run 15 |
 | Outline | rectangle 1.6:1 | 373.248 x 233.28 um die (1.600), core 368.928 x 228.96 um, fixed at freeze | run 15 |
@@ -176,7 +177,9 @@ contexts (default 24). `CORE_SIZE` holds the core fixed at RTL freeze
 (368.928 x 228.96 um), and an empty value sizes the die from synthesis. Global
 routing gets `GROUTE_ITERATIONS` extra iterations (default 8), and
 `GROUTE_LAYER_CUTS` gives its capacity cut by layer (M2 0.50, M3 0.40, M4
-0.25, M5 to M7 0.15). Overflow left
+0.25, M5 to M7 0.15). The stage repairs setup on the global routes over
+`GROUTE_SETUP_REPAIR_TNS` percent of the failing endpoints (default 100), in
+up to two rounds, and `GROUTE_SETUP_REPAIR_PASSES=0` turns that off. Overflow left
 above `OVERFLOW_LIMIT` (0.1%) stops the flow at global routing with a message
 that gives the overflow. For a diagnostic pass, `make OVERFLOW_CONTINUE=1`
 carries it into detailed routing without the repairs of the global route
