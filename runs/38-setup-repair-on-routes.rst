@@ -138,14 +138,17 @@ are section 1's, as they should be::
     after global route       setup slow WNS   -200.6 TNS   -30463.0   hold fast WNS   -67.8 TNS    -762.7   hold slow WNS   -13.8 (ps)
     after repair_design 2    setup slow WNS   -179.9 TNS   -17032.4   hold fast WNS   -77.9 TNS   -4704.5   hold slow WNS   -54.7 (ps)
 
-The first round of setup repair took up 713 failing endpoints::
+The first round of setup repair took up 713 failing endpoints and ended
+after 5,818 s at +10.0 ps by its own count (182 buffers inserted, 588 cells
+resized, 187 pin swaps). On the new routes::
 
-    [INFO RSZ-0099] Repairing 713 out of 713 (100.00%) violating endpoints...
+    after setup repair 1     setup slow WNS    -78.9 TNS    -4517.2   hold fast WNS   -82.3 TNS   -4751.0   hold slow WNS   -54.7 (ps)
+    [INFO RSZ-0094] Found 262 endpoints with setup violations.
 
-It had run for 80 minutes without ending when this record was written,
-against 51 and 89 minutes for the single rounds of section 3. The landed
-flow therefore has no figure after setup repair yet, and its second round
-and the check that starts it have not run.
+against -74.6 ps and -4.1 ns after trial a's round. The check after the
+round found endpoints still failing and started the second round on 262
+endpoints. That round had not ended when this record was written, so the
+landed flow has no figure after its second round or after hold repair yet.
 
 5 Router iterations
 ===================
@@ -184,4 +187,5 @@ picture was not drawn again, since no change of this run touched placement
 and the overflow stayed at 0.040% to 0.041%. Trial d, one round over a
 quarter of the failing endpoints on trial b's tree, and the landed scripts on
 trial b's tree were stopped before their repair ended, once the repeaters
-were taken out. Setup repair in the tree stage was not tried.
+were taken out. The landed flow's second round and hold repair did not end
+within the session. Setup repair in the tree stage was not tried.

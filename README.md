@@ -91,8 +91,8 @@ Open, with the run that measured each:
   decode flop clocked 160 ps after the read data flop), the grant into the
   lookup (80 endpoints, -68.7 ps) and the lanes' resolve into the lookup
   (55, -51.3 ps) lead the 230 failing endpoints. The landed flow runs a
-  second round while endpoints fail, and no run of it on the landed tree
-  has ended yet (run 38). Detailed routing
+  second round while endpoints fail. On the landed tree its first round
+  gave -78.9 ps and -4.5 ns, and its second round had not ended (run 38). Detailed routing
   waits until the stage is within about 30 ps with no overflow. The
   overflow lies in the allocator's lookup, context and grant buses in its
   channel guide (run 38). The steps from run 30's -299.4 ps are in runs 31
