@@ -149,8 +149,8 @@ if {$overflow_pct <= $::env(OVERFLOW_LIMIT)} {
     # Buffer removal is skipped, because the incremental router stopped on
     # the first net that a removal merged (GRT-0013, net not present in
     # FastRouteCore structures, run 38).
-    set setup_rounds 2
-    for {set round 1} {$round <= $setup_rounds && $::env(GROUTE_SETUP_REPAIR_PASSES) > 0} {incr round} {
+    set setup_rounds [expr {$::env(GROUTE_SETUP_REPAIR_PASSES) > 0 ? 2 : 0}]
+    for {set round 1} {$round <= $setup_rounds} {incr round} {
         repair_on_routes "after setup repair $round" {
             repair_timing -setup -skip_buffer_removal -repair_tns $::env(GROUTE_SETUP_REPAIR_TNS) \
                 -max_passes $::env(GROUTE_SETUP_REPAIR_PASSES) -setup_margin $::env(SETUP_MARGIN_PS)
