@@ -63,6 +63,7 @@ module ahb_slave #(
   logic       start;
   logic       core_region;
   logic       fabric_region;
+  logic       fabric_listed;
   logic [2:0] index;
   logic       error_start;
   logic       core_start;
@@ -71,7 +72,8 @@ module ahb_slave #(
 
   assign start         = ahb_hsel & ahb_hready & (ahb_htrans == HTRANS_NONSEQ | ahb_htrans == HTRANS_SEQ) & ~rst;
   assign core_region   = ahb_haddr[11:10] != 2'd0;
-  assign fabric_region = ahb_haddr[9:5] == 5'd0 & ~core_region;
+  assign fabric_region = ~core_region;
+  assign fabric_listed = fabric_region & ahb_haddr[9:5] == 5'd0;
   assign index         = ahb_haddr[4:2];
 
   // Core accesses while the core is in reset are answered with ERROR and not
@@ -79,7 +81,7 @@ module ahb_slave #(
   assign error_start  = start & core_region & core_reset;
   assign core_start   = start & core_region & ~core_reset;
   assign fabric_read  = start & fabric_region & ~ahb_hwrite;
-  assign fabric_write = start & fabric_region & ahb_hwrite;
+  assign fabric_write = start & fabric_listed & ahb_hwrite;
 
   // --------------------------------------------------------------------------
   // Fabric registers
@@ -144,7 +146,7 @@ module ahb_slave #(
 
   // The oldest entry leaves at the end of the address phase that reads its
   // upper half, since its data is registered then.
-  assign ce_pop = fabric_read & index == INDEX_CE_DATA_HI & ce_valid;
+  assign ce_pop = fabric_read & fabric_listed & index == INDEX_CE_DATA_HI & ce_valid;
 
   // --------------------------------------------------------------------------
   // Data phase and response
@@ -219,7 +221,7 @@ module ahb_slave #(
     if (rst) begin
       hrdata_q <= '0;
     end else if (fabric_read) begin
-      hrdata_q <= read_value;
+      hrdata_q <= fabric_listed ? read_value : '0;
     end else if (!ahb_hready && core_finish && core_read_q) begin
       hrdata_q <= bridge_rdata;
     end

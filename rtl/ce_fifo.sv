@@ -134,7 +134,9 @@ module ce_fifo (
   // next entry.
   assign read_valid = head_valid_q | fetch_valid_q;
   assign read_data  = fetch_valid_q ? memory_rdata : head_q;
-  assign read_level = read_valid ? write_pointer_seen - read_pointer_q : 7'd0;
+  // The write pointer can be seen cleared one edge before the flush clears
+  // the read pointer, so the level reads 0 while the flush is asserted.
+  assign read_level = read_valid & ~read_flush ? write_pointer_seen - read_pointer_q : 7'd0;
   assign read_busy  = write_pointer_seen != read_pointer_q;
 
   // Fetch when the oldest entry leaves at this edge

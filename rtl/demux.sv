@@ -202,7 +202,20 @@ module demux #(
     .q   (core_reset_returned)
   );
 
-  assign core_hold = core_rst | fabric_reset_in_core | core_reset_returned;
+  // A core reset of two core cycles can end before its relay has reached the
+  // fabric side, which then still holds an old request. The hold is kept from
+  // the core reset until the relay has come back, and then follows the relay.
+  logic core_reset_relayed_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_reset_relayed_q <= 1'b0;
+    end else if (core_reset_returned) begin
+      core_reset_relayed_q <= 1'b1;
+    end
+  end
+
+  assign core_hold = core_rst | ~core_reset_relayed_q | fabric_reset_in_core | core_reset_returned;
   assign ce_flush  = core_rst | fabric_reset_in_core;
 
   // ==========================================================================

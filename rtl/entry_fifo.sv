@@ -19,11 +19,14 @@ module entry_fifo #(
   // free while it offers.
   input  logic [1:0]                 offer,
 
-  // A pop while empty takes push 0 of the same cycle. The pop moves only
-  // the read side, so it may arrive late in the cycle.
-  input  logic                       pop,
+  // A pop while empty takes push 0 of the same cycle. Pop 1 takes the entry
+  // behind the head, only with pop 0 and only while that entry is held. The
+  // pops move only the read side, so they may arrive late in the cycle.
+  input  logic [1:0]                 pop,
   output logic                       head_valid,
   output logic [WIDTH-1:0]           head_data,
+  output logic                       next_valid,
+  output logic [WIDTH-1:0]           next_data,
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
@@ -36,10 +39,12 @@ module entry_fifo #(
   logic [COUNT_WIDTH-1:0]      count_q;
   logic [POINTER_WIDTH-1:0]    write_next;
   logic [POINTER_WIDTH-1:0]    read_next;
+  logic [POINTER_WIDTH-1:0]    read_after;
   logic [COUNT_WIDTH-1:0]      count_less;
   logic [COUNT_WIDTH-1:0]      count_more;
   logic [COUNT_WIDTH-1:0]      count_most;
   logic [COUNT_WIDTH-1:0]      count_popped;
+  logic [COUNT_WIDTH-1:0]      count_twice;
   logic [COUNT_WIDTH-1:0]      count_kept;
   logic [COUNT_WIDTH-1:0]      count_next;
 
@@ -49,13 +54,15 @@ module entry_fifo #(
 
   assign write_next  = step(write_q);
   assign read_next   = step(read_q);
+  assign read_after  = step(read_next);
   // Next count, selected by the late push and pop
   assign count_less   = count_q - 1'b1;
   assign count_more   = count_q + 1'b1;
   assign count_most   = count_q + 2'd2;
   assign count_popped = push[1] ? count_more : push[0] ? count_q : count_less;
   assign count_kept   = push[1] ? count_most : push[0] ? count_more : count_q;
-  assign count_next   = pop ? count_popped : count_kept;
+  assign count_twice  = push[1] ? count_q : push[0] ? count_less : count_q - 2'd2;
+  assign count_next   = pop[1] ? count_twice : pop[0] ? count_popped : count_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,7 +70,9 @@ module entry_fifo #(
       write_q <= '0;
       count_q <= '0;
     end else begin
-      if (pop) begin
+      if (pop[1]) begin
+        read_q <= read_after;
+      end else if (pop[0]) begin
         read_q <= read_next;
       end
       if (push[1]) begin
@@ -85,7 +94,9 @@ module entry_fifo #(
     end
   end
 
-  assign count = count_q;
+  assign count      = count_q;
+  assign next_valid = 32'(count_q) >= 2;
+  assign next_data  = buffer_q[read_next];
 
   // The registered head mirrors the entry at the read pointer after each
   // edge, so the head reaches its users straight from flops.
@@ -94,6 +105,7 @@ module entry_fifo #(
     logic [WIDTH-1:0] head_q;
     logic [WIDTH-1:0] stay;
     logic [WIDTH-1:0] move;
+    logic [WIDTH-1:0] skip;
 
     function automatic logic [WIDTH-1:0] written(input logic [POINTER_WIDTH-1:0] entry,
                                                  input logic [WIDTH-1:0]         current);
@@ -108,17 +120,18 @@ module entry_fifo #(
 
     assign stay = written(read_q, head_q);
     assign move = written(read_next, buffer_q[read_next]);
+    assign skip = written(read_after, buffer_q[read_after]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         head_valid_q <= 1'b0;
       end else begin
-        head_valid_q <= pop ? count_popped != '0 : count_kept != '0;
+        head_valid_q <= count_next != '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      head_q <= pop ? move : stay;
+      head_q <= pop[1] ? skip : pop[0] ? move : stay;
     end
 
     assign head_valid = head_valid_q;
@@ -138,6 +151,7 @@ module entry_fifo #(
   assert property (@(posedge clk) disable iff (rst) !offer[1] || 32'(count_q) < DEPTH - 1);
   assert property (@(posedge clk) disable iff (rst)
     32'(count_q) + 32'(push[0]) + 32'(push[1]) <= DEPTH);
-  assert property (@(posedge clk) disable iff (rst) !(pop && count_q == '0) || push[0]);
+  assert property (@(posedge clk) disable iff (rst) !(pop[0] && count_q == '0) || push[0]);
+  assert property (@(posedge clk) disable iff (rst) !pop[1] || pop[0] && next_valid);
 
 endmodule

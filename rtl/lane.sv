@@ -125,11 +125,13 @@ module lane #(
   logic [38:0]       sdu_fields;
   logic              sdu_known;
   logic              sdu_ok;
+  logic              sdu_next_known;
+  logic              sdu_next_ok;
   logic [5:0]        sdu_queue_index;
   logic [11:0]       sdu_start;
   logic [11:0]       sdu_base;
   logic [11:0]       sdu_last;
-  logic              sdu_pop;
+  logic [1:0]        sdu_pop;
   logic              sdu_room;
   logic              sdu_busy;
 
@@ -350,6 +352,8 @@ module lane #(
     .head_start  (sdu_start),
     .head_base   (sdu_base),
     .head_last   (sdu_last),
+    .next_known  (sdu_next_known),
+    .next_ok     (sdu_next_ok),
     .pop         (sdu_pop),
     .room        (sdu_room),
     .busy        (sdu_busy)
@@ -373,6 +377,8 @@ module lane #(
     .sdu_start       (sdu_start),
     .sdu_base        (sdu_base),
     .sdu_last        (sdu_last),
+    .sdu_next_known  (sdu_next_known),
+    .sdu_next_ok     (sdu_next_ok),
     .sdu_pop         (sdu_pop),
     .line_valid      (line_valid),
     .line_write      (line_write),

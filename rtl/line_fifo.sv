@@ -24,7 +24,9 @@ module line_fifo (
   input  logic [11:0]      sdu_start,
   input  logic [11:0]      sdu_base,
   input  logic [11:0]      sdu_last,
-  output logic             sdu_pop,
+  input  logic             sdu_next_known,
+  input  logic             sdu_next_ok,
+  output logic [1:0]       sdu_pop,
 
   // head toward the write arbiter
   output logic             line_valid,
@@ -50,11 +52,14 @@ module line_fifo (
   logic [2:0]              allocated_q;
   logic                    open_q;
   logic                    present_q;
+  logic                    second_q;
   logic [3:0]              head_flags_q;
   logic                    open_d;
   logic [2:0]              allocated_added;
+  logic [2:0]              complete_added;
   logic [3:0]              flags_stay;
   logic [3:0]              flags_move;
+  logic [3:0]              flags_skip;
 
   logic [1:0][1:0]         target;
   logic [1:0]              opens;
@@ -65,7 +70,10 @@ module line_fifo (
   logic [11:0]             line_q;
   logic [11:0]             address;
   logic                    drop;
+  logic                    drop_second;
+  logic                    second_last;
   logic                    pop;
+  logic [1:0]              pop_count;
 
   // --------------------------------------------------------------------------
   // Slot writes
@@ -117,7 +125,9 @@ module line_fifo (
   end
 
   assign allocated_added = allocated_q + {1'b0, opens};
+  assign complete_added  = allocated_added - {2'd0, open_d};
 
+  // Complete lines at the head after this edge, selected by the late pops
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q      <= 2'd0;
@@ -125,12 +135,14 @@ module line_fifo (
       allocated_q <= 3'd0;
       open_q      <= 1'b0;
       present_q   <= 1'b0;
+      second_q    <= 1'b0;
     end else begin
-      read_q      <= read_q + 2'(pop);
+      read_q      <= read_q + pop_count;
       tail_q      <= tail_q + opens;
-      allocated_q <= allocated_added - 3'(pop);
+      allocated_q <= allocated_added - {1'b0, pop_count};
       open_q      <= open_d;
-      present_q   <= pop ? allocated_added - 3'd1 != {2'd0, open_d} : allocated_added != {2'd0, open_d};
+      present_q   <= pop_count[1] ? complete_added > 3'd2 : pop_count[0] ? complete_added > 3'd1 : complete_added != 3'd0;
+      second_q    <= pop_count[1] ? complete_added > 3'd3 : pop_count[0] ? complete_added > 3'd2 : complete_added > 3'd1;
     end
   end
 
@@ -148,12 +160,13 @@ module line_fifo (
 
   assign flags_stay = flags_written(read_q, head_flags_q);
   assign flags_move = flags_written(read_q + 2'd1, flags_q[read_q + 2'd1]);
+  assign flags_skip = flags_written(read_q + 2'd2, flags_q[read_q + 2'd2]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_flags_q <= 4'd0;
     end else begin
-      head_flags_q <= pop ? flags_move : flags_stay;
+      head_flags_q <= pop_count[1] ? flags_skip : pop_count[0] ? flags_move : flags_stay;
     end
   end
 
@@ -165,11 +178,18 @@ module line_fifo (
 
   assign {head_write, head_first, head_last, head_cut} = head_flags_q;
 
-  // Lines of a refused SDU are dropped here, one per cycle, without a request.
-  assign drop    = present_q && sdu_known && !sdu_ok;
-  assign pop     = drop || (line_valid && line_grant);
-  assign sdu_pop = pop && head_last;
-  assign address = head_first ? sdu_start : line_q;
+  // Lines of a refused SDU are dropped here without a request. Once the head
+  // line ends its SDU, the first line of the next SDU goes at the same edge
+  // when that SDU is refused too, so SDUs of one byte, which make more than
+  // one line a beat, are dropped as fast as they arrive. A complete line
+  // behind the head is not written, so its flags are read from its slot.
+  assign second_last = flags_q[read_q + 2'd1][1];
+  assign drop        = present_q && sdu_known && !sdu_ok;
+  assign drop_second = drop && head_last && second_q && sdu_next_known && !sdu_next_ok;
+  assign pop         = drop || (line_valid && line_grant);
+  assign pop_count   = {drop_second, pop && !drop_second};
+  assign sdu_pop     = {drop_second && second_last, pop && head_last};
+  assign address     = head_first ? sdu_start : line_q;
 
   assign line_valid      = present_q && sdu_known && sdu_ok;
   assign line_write      = head_write;
@@ -193,7 +213,8 @@ module line_fifo (
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) allocated_q + {1'b0, opens} <= 3'(DEPTH) + 3'(pop));
+  assert property (@(posedge clk) disable iff (rst) allocated_q + {1'b0, opens} <= 3'(DEPTH) + {1'b0, pop_count});
+  assert property (@(posedge clk) disable iff (rst) !second_q || present_q);
   assert property (@(posedge clk) disable iff (rst)
     !(advance && write_valid[0] && !write_open[0]) || open_q);
   assert property (@(posedge clk) disable iff (rst) !line_grant || line_valid);

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module sdu_queue #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 8
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -33,7 +33,13 @@ module sdu_queue #(
   output logic [11:0]      head_start,
   output logic [11:0]      head_base,
   output logic [11:0]      head_last,
-  input  logic             pop,
+
+  // result of the SDU behind the oldest, once both its entries are held
+  output logic             next_known,
+  output logic             next_ok,
+
+  // pop 1 takes the SDU behind the oldest, only with pop 0
+  input  logic [1:0]       pop,
 
   output logic             room,
   output logic             busy
@@ -50,6 +56,10 @@ module sdu_queue #(
   logic [COUNT_WIDTH-1:0] outstanding_most;
   logic [COUNT_WIDTH-1:0] outstanding_popped;
   logic [COUNT_WIDTH-1:0] outstanding_kept;
+  logic [COUNT_WIDTH-1:0] outstanding_twice;
+  logic                   fields_next_valid;
+  logic                   result_next_valid;
+  logic [42:0]            result_next;
   logic [COUNT_WIDTH-1:0] count;
   logic [COUNT_WIDTH-1:0] result_count;
 
@@ -70,6 +80,8 @@ module sdu_queue #(
     .pop        (pop),
     .head_valid (head_valid),
     .head_data  (head_fields),
+    .next_valid (fields_next_valid),
+    .next_data  (),
     .count      (count)
   );
 
@@ -86,6 +98,8 @@ module sdu_queue #(
     .pop        (pop),
     .head_valid (result_valid),
     .head_data  (result_head),
+    .next_valid (result_next_valid),
+    .next_data  (result_next),
     .count      (result_count)
   );
 
@@ -96,18 +110,22 @@ module sdu_queue #(
   assign head_known = result_valid;
   assign {head_ok, head_queue, head_start, head_base, head_last} = result_head;
 
+  assign next_known = fields_next_valid & result_next_valid;
+  assign next_ok    = result_next[42];
+
   // Requests not yet completed bound both FIFOs
   assign outstanding_less   = outstanding_q - 1'b1;
   assign outstanding_more   = outstanding_q + 1'b1;
   assign outstanding_most   = outstanding_q + 2'd2;
   assign outstanding_popped = requested[1] ? outstanding_more : requested[0] ? outstanding_q : outstanding_less;
   assign outstanding_kept   = requested[1] ? outstanding_most : requested[0] ? outstanding_more : outstanding_q;
+  assign outstanding_twice  = requested[1] ? outstanding_q : requested[0] ? outstanding_less : outstanding_q - 2'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding_q <= '0;
     end else begin
-      outstanding_q <= pop ? outstanding_popped : outstanding_kept;
+      outstanding_q <= pop[1] ? outstanding_twice : pop[0] ? outstanding_popped : outstanding_kept;
     end
   end
 
@@ -119,7 +137,8 @@ module sdu_queue #(
   // --------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (rst) !grant_valid[1] || grant_valid[0]);
-  assert property (@(posedge clk) disable iff (rst) !pop || head_valid && head_known);
+  assert property (@(posedge clk) disable iff (rst) !pop[0] || head_valid && head_known);
+  assert property (@(posedge clk) disable iff (rst) !pop[1] || pop[0] && next_known);
   assert property (@(posedge clk) disable iff (rst) result_count <= outstanding_q && count <= outstanding_q);
 
 endmodule
