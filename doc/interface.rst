@@ -137,9 +137,9 @@ A transfer is started when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high at a rising edge. IDLE and BUSY transfers get a zero-wait OKAY
 response. Fabric-domain registers (section 5.1) answer with zero wait states.
 Core-domain registers (section 5.2) are reached through a request and
-acknowledge handshake and answer after a number of wait states that depends on
-the clock phases (typically 6 to 10 fabric cycles). An ERROR response is two
-cycles long, the first with ``ahb_hreadyout`` low, as AHB-Lite requires.
+acknowledge handshake and answer after at most 10 wait states, a number that
+depends on the clock phases. An ERROR response is two cycles long, the first
+with ``ahb_hreadyout`` low, as AHB-Lite requires.
 While the fabric domain is in reset ``ahb_hreadyout`` is low, so the bus waits
 (section 6.3).
 
@@ -213,8 +213,8 @@ a two-octet eLCID ``e`` is channel ``33 + e`` when ``e`` is 0 to 30. The
 channel selects an entry of ``LCID_MAP``, which gives the queue. An SDU is
 dropped as unmapped, counted in ``SDU_UNMAPPED``, when its eLCID is above 30,
 its map entry is disabled, the entry names a queue at or above ``QUEUES``, or
-the queue is disabled. An SDU with L = 0 reserves nothing and makes no
-descriptor, and is not counted.
+the queue is disabled. An SDU with L = 0 reserves nothing, makes no
+descriptor and is counted nowhere, even when unmapped.
 
 The line store holds 4096 lines of 16 bytes. Line ``n`` is row ``n[11:4]`` of
 bank ``n[3:0]``. A queue owns the lines ``base``, ``base + 1``, and so on up to
@@ -226,7 +226,9 @@ Every SDU starts a new line. Its first byte lies in line byte ``offset``, where
 ``offset`` is the position of that byte within its ingest beat (0 to 3), and
 byte ``i`` of the SDU lies in byte ``offset + i`` of the SDU's lines counted
 from its start line. The SDU takes ``lines = ceil((offset + L) / 16)`` lines.
-Bytes of its first and last line outside the SDU are written as zero.
+Bytes of its first and last line outside the SDU are written as zero. In a
+truncated SDU the bytes after the end of the block in the last written line
+are written as zero, and lines wholly after it are not written.
 
 When the SDU's subheader has been walked, ``lines`` are reserved at the
 queue's write pointer, which then moves on by ``lines``. The reservation is
@@ -253,11 +255,11 @@ reservation order from the start lines when it needs it.
 
 Latency: with ``desc_ready`` high, no other lane writing to the SDU's banks and
 no drain reads, the descriptor of an SDU whose last byte was accepted at edge
-``k`` is transferred at or before edge ``k + 12``. For a truncated SDU the last
-byte is the last byte of its transport block. The same holds for the last of four
-SDUs on four lanes whose last bytes are accepted at the same edge. More than
-four descriptors can complete in one cycle only with one-byte SDUs, and each
-descriptor beyond four then adds one cycle.
+``k`` is transferred at or before edge ``k + 12``. For a truncated SDU, ``k``
+is the edge that accepts the block's last beat. The same holds for the last of
+four SDUs on four lanes whose last bytes are accepted at the same edge. More
+than four descriptors can complete in one cycle only with one-byte SDUs, and
+each descriptor beyond four then adds one cycle.
 
 3.5 Drain and release
 ---------------------
@@ -269,9 +271,11 @@ When ``drain_req_release`` is high, the request also releases the named queue
 up to and including ``drain_req_line``. The release is accepted when the queue
 is enabled and the line is one of its lines between the read pointer
 (included) and the write pointer (excluded). The read pointer then moves to the
-line after ``drain_req_line`` and those lines are free again. Any other release
-changes nothing, is counted in ``RELEASE_ERRORS`` and sets
-``ERRORS.RELEASE``. The line is read and returned in both cases.
+line after ``drain_req_line``, and those lines are free for reservations of
+SDUs whose subheader is accepted 32 or more core cycles after the edge that
+accepted the release. They may be free earlier. Any other release changes
+nothing, is counted in ``RELEASE_ERRORS`` and sets ``ERRORS.RELEASE``. The line
+is read and returned in both cases, as it was before the release.
 
 RLC releases space only in the order of the queue, so after descriptors of one
 queue leave out of order it releases a line only when all earlier lines of the
@@ -293,7 +297,9 @@ other reason outside reset. No data in flight is lost when it falls.
 
 The sustained rate without drops is set by the drain, one line in every cycle,
 and by the descriptor port, one descriptor in every cycle. The specification
-derives both limits.
+derives both limits. The CE path takes about one CE in every two cycles over
+the four lanes, dropped CEs included, so back-to-back CEs make ``in<n>_tready``
+fall.
 
 4 Control elements and formats
 ==============================
@@ -368,7 +374,8 @@ Bits    Field       Function
 ===========
 
 Registers are 32 bits wide at word addresses. Unused bits read as 0 and
-ignore writes. Addresses not listed read as 0, ignore writes and give OKAY.
+ignore writes. Addresses not listed read as 0, ignore writes and give OKAY,
+but from 0x400 up they get ERROR while the core domain is in reset.
 
 5.1 Fabric-domain registers
 ---------------------------
@@ -395,7 +402,8 @@ the queues again. ``STATUS.CORE_READY`` is 1 while the core domain is out of
 reset as seen in the fabric domain. ``CE_DATA_LO`` and ``CE_DATA_HI`` read 0
 while the FIFO is empty, and reading ``CE_DATA_HI`` then removes nothing.
 ``CE_AVAILABLE`` is 1 while the FIFO holds an entry. ``irq`` is high while any
-bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1, a few cycles after the event.
+bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1, within 12 fabric cycles of the event
+that sets or clears that bit.
 
 5.2 Core-domain registers
 -------------------------
@@ -436,11 +444,16 @@ Writing ``Q_CTRL.ENABLE`` from 0 to 1 sets the write and read pointers to
 ``base`` and the free count to ``size``. ``Q_BASE`` and ``Q_SIZE`` writes are
 ignored while the queue is enabled. Disabling a queue drops its new SDUs as
 unmapped. SDUs already reserved on it complete and send their descriptors, and
-releases to it are refused. Reads of ``Q_PTR`` and ``Q_FREE`` return a value
+releases to it are refused. While a queue is disabled after use, ``Q_PTR`` and
+``Q_FREE`` have no meaning. Reads of ``Q_PTR`` and ``Q_FREE`` return a value
 from a cycle between the request and the response, so during traffic the two
 may come from different cycles. A register write and a reservation or release
 in the same cycle on the same queue do not interfere, since the writes that
 change pointers are ignored while the queue is enabled.
+
+A write to an ``LCID_MAP`` entry or to ``Q_CTRL`` applies to every SDU whose
+subheader is accepted after the write's OKAY. An SDU accepted earlier may see
+the old or the new value.
 
 6 Resets
 ========
@@ -469,9 +482,10 @@ Assertion         Edge 1 is the first edge after the input falls. The logic
                   complete at edges 1 and 2 may be lost.
 Release           Edge 1 is the first edge at which the input is sampled
                   high. The logic leaves reset at edge 4, and every flop
-                  holds its reset value until edge 5. No port accepts a
-                  transfer before edge 6, and the ingest and drain request
-                  ports accept one at edge 6.
+                  holds its reset value until edge 5. No ingest or drain
+                  port accepts a transfer before edge 6, and the ingest and
+                  drain request ports accept one at edge 6. Section 6.3
+                  gives the AHB transfers around a release.
 ================  ==========================================================
 
 A reset input may be asserted for any time, however short, and between its
@@ -487,7 +501,9 @@ descriptor queue. Transport blocks in progress are cut off without
 descriptors. The decoder array is not reset with the core domain and goes on
 with the block it was sending, so after the reset each lane accepts and
 discards beats until one with ``tfirst`` (section 2.2). No byte of an
-interrupted block is taken for a subheader. The CE FIFO is flushed.
+interrupted block is taken for a subheader. The CE FIFO is flushed, and CE
+FIFO entries read from the fall of ``core_rst_n`` until ``STATUS.CORE_READY``
+reads 1 again must be discarded.
 ``STATUS.CORE_RESET`` is set, and ``STATUS.CORE_READY`` is 0 until the core
 domain is out of reset. An AHB access to a core register that is in progress
 when the core domain enters reset, or that starts while it is in reset, gets an
@@ -501,20 +517,26 @@ A fabric reset alone clears the fabric registers and the CE FIFO, and sets
 ``STATUS.CORE_RESET`` as every fabric reset does. SDU traffic goes on. While
 the CE FIFO's write side is held by the fabric reset, each CE is dropped and
 counted in ``CE_DROPPED``, and CEs are written again once both sides are out of
-reset. A core-register access that was in progress is abandoned, and the core
-domain ignores requests from the entry of the fabric reset until a new request
-arrives after both domains have left it.
+reset. A CE whose subheader is accepted up to 40 core cycles after edge 7 of
+the release may still be dropped and counted. The core domain ignores register
+requests from the entry of the fabric reset until a new request arrives after
+both domains have left it.
 
 From edge 2 of the assertion to edge 5 of the release (section 6.1)
-``ahb_hreadyout`` is low, and a transfer presented to the slave waits. A
+``ahb_hreadyout`` is low, and a transfer presented to the slave waits. From
+edge 3 of the assertion to edge 5 of the release ``ahb_hresp`` is low. A
 transfer whose data phase is in progress at any time while the domain is in
-reset is not performed, and is ended after the release with an ERROR response:
-``ahb_hresp`` high with ``ahb_hreadyout`` low in the cycle after edge 5, and
-both high in the cycle after edge 6. This includes a transfer whose address
-phase was taken at edge 1 or 2, while a core-register access was waiting, and
-one whose address phase was taken during the reset because another slave drove
-``ahb_hready``. A transfer whose address phase is taken at edge 5 or later is
-performed. An IDLE or BUSY transfer waits during the reset and then gets OKAY.
+reset is ended after the release with an ERROR response, with ``ahb_hresp``
+high and ``ahb_hreadyout`` low in the cycle after edge 5, and both high in the
+cycle after edge 6. This includes a transfer whose address phase was taken at
+edge 1 or 2, while a core-register access was waiting, and one whose address
+phase was taken during the reset, up to edge 4 of the release, because another
+slave drove ``ahb_hready``. These transfers are not performed, except that a
+core-register write that was waiting when the reset asserted may already have
+been performed, and the register then holds the new value after the ERROR. A
+transfer whose address phase is taken at edge 5 or later is performed. An IDLE
+or BUSY transfer waits during the reset and then gets OKAY at edge 6 of the
+release.
 
 The slave records whether a data phase is in progress at every edge with
 ``ahb_hready`` high, also during reset, and that record has no reset of its

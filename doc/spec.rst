@@ -1044,9 +1044,13 @@ channels and beside the register files.
 The reset inputs are asynchronous. Their paths, including the one through each
 synchronizer's clear to the gated outputs, get ``set_max_delay
 -ignore_clock_latency`` of 1.16 ns with ``set_false_path -hold``, because the
-assertion has only to reach the ports within a cycle. Apart from the case
-analysis of the test inputs in each mode, the crossings of section 4.5 are the
-only other exceptions.
+assertion has only to reach the ports within a cycle. Each mode sets the test
+inputs by case analysis, and ``shift`` also holds ``core_rst_n`` and
+``fabric_rst_n`` at 1. In test mode the resets bypass their synchronizers and
+would clear the chains, so a reset edge is never part of a shift, and their
+paths to the outputs (``fabric_rst_n`` to ``irq`` through the bypass) are not
+shift paths. Apart from this case analysis, the crossings of section 4.5 are
+the only other exceptions.
 
 10.4 Threshold voltage
 ----------------------
