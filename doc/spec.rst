@@ -346,8 +346,8 @@ review, R4.
 |         |         |         |         |         |           | (7.2 ms)           |
 +---------+---------+---------+---------+---------+-----------+--------------------+
 
-One-byte SDUs give each lane 1.33 lines per cycle, above the one line per cycle
-that a lane can be granted, and up to four descriptors per cycle against one, so
+Stored one-byte SDUs give each lane 1.33 lines per cycle, above the one line
+per cycle that a lane can be granted, and up to four descriptors per cycle against one, so
 ``tready`` falls within a few cycles and the lanes settle at one SDU per cycle
 in all. Nothing is lost, because every stage can hold (section 4.2). For larger
 SDUs the line limit is reached first. Once a queue is full its SDUs are
@@ -422,7 +422,13 @@ descriptor back-pressure also reaches ``tready`` through the line FIFO.
 --------------------
 
 A full queue, or an SDU larger than its queue, drops the SDU whole, counts it
-and sets a sticky error, and never stalls ingest. Every reservation ends in
+and sets a sticky error, and never stalls ingest. The lines of a dropped or
+unmapped SDU are assembled like any other and discarded at the head of the
+line FIFO without a grant. When a dropped SDU's last line is at the head and
+the next SDU is dropped too, that SDU's first line is discarded at the same
+edge, so one-byte SDUs, at 1.33 lines per beat, are dropped at the full ingest
+rate. The SDU queue of each lane holds eight requests, enough for that rate
+over the allocator's latency. Every reservation ends in
 exactly one descriptor, with the truncated status when the transport block ended
 inside the SDU, so that RLC can release the lines. A release moves the read
 pointer only when its line lies between the queue's read and write pointers.
@@ -495,7 +501,11 @@ at the ports is in the interface datasheet, sections 6.2 and 6.3.
 +---------+-----------------------+------------------------+-------------------------+
 
 The held address and data registers of the handshake have no reset, so a reset
-on the other side cannot change data that is about to be captured.
+on the other side cannot change data that is about to be captured. The core
+side of the handshake is held from a core reset until the relay of that reset
+has come back from the fabric side. A core reset of two cycles can end before
+the relay has cleared the fabric side's request, which the core side would
+otherwise take for a new one.
 
 4.5 Clock-domain crossings
 --------------------------
