@@ -2799,6 +2799,7 @@ module demux_tb;
         send(b);
       end
       settle_and_check();
+      refused_flood();
 
       // Four lanes on a nearly full queue, two subheaders per beat on each
       program_queue(3, 2000, 10);
@@ -2961,6 +2962,93 @@ module demux_tb;
         settle_and_check();
       end
       wrap_every_queue();
+    endtask
+
+    // One-byte SDUs back to back on every lane, each unmapped (channel 7,
+    // map entry disabled) or refused (channel 1, on queue 6 of size 0). As
+    // nothing is stored, every lane must take a beat in every cycle. Line
+    // 3500, the base of queue 6, holds a stored line that must not change.
+    task automatic refused_flood();
+      localparam int BLOCKS = 5;
+      localparam int SKIP   = 40;
+      localparam int WINDOW = 360;
+      int     unmapped = 0;
+      int     refused  = 0;
+      longint desc0;
+      longint low [4];
+      real    gbps;
+
+      // A known line at the base of queue 6
+      program_queue(6, 3500, 1);
+      map_channel(1, 6);
+      map_channel(7, 5, 0);
+      consumer_on = 0;
+      begin
+        Block b = new_block(0, rng);
+        b.sdu(1, 14, rng, 0);
+        b.finish(rng);
+        send(b);
+      end
+      wait_quiet();
+      if (line_known[3500] != 16'hFFFF)
+        fail("testbench: line 3500 not stored before the flood of refused SDUs");
+      held_sdus.delete();
+      consumer_on = 1;
+      program_queue(6, 3500, 0);
+
+      // Flood, all lanes starting together
+      stop_ce_reader();
+      write_ok(REG_SDU_UNMAPPED, 0);
+      write_ok(REG_SDU_DROPPED, 0);
+      desc0 = desc_count;
+      for (int l = 0; l < 4; l++) begin
+        lane_hold[l] = 1;
+        repeat (BLOCKS) begin
+          Block b = new_block(l, rng);
+          repeat (120) begin
+            if (rng.chance(50)) begin
+              b.sdu(7, 1, rng, 0);
+              unmapped++;
+            end else begin
+              b.sdu(1, 1, rng, 0);
+              refused++;
+            end
+          end
+          b.finish(rng);
+          send(b);
+        end
+      end
+      core_tick();
+      for (int l = 0; l < 4; l++)
+        lane_hold[l] = 0;
+      core_tick(SKIP);
+      window_from  = core_cycle + 1;
+      window_to    = core_cycle + WINDOW;
+      window_bytes = 0;
+      for (int l = 0; l < 4; l++)
+        low[l] = -lane_ready_low[l];
+      core_tick(WINDOW);
+      for (int l = 0; l < 4; l++)
+        low[l] += lane_ready_low[l];
+      gbps = window_bytes * 8000.0 / (WINDOW * core_period);
+      note($sformatf("refused one-byte SDUs: %0.1f Gb/s over %0d cycles, tready low in %0d, %0d, %0d and %0d cycles",
+                     gbps, WINDOW, low[0], low[1], low[2], low[3]));
+      if (gbps < 110.0)
+        fail($sformatf("one-byte SDUs that are unmapped or refused taken at %0.1f Gb/s, expected at least 110.0 (tready low in %0d, %0d, %0d and %0d of %0d cycles on lanes 0 to 3)",
+                       gbps, low[0], low[1], low[2], low[3], WINDOW));
+
+      // Nothing stored, every SDU counted
+      wait_quiet();
+      expect_count(REG_SDU_UNMAPPED, unmapped, unmapped, "SDU_UNMAPPED after the flood of one-byte SDUs");
+      expect_count(REG_SDU_DROPPED, refused, refused, "SDU_DROPPED after the flood of one-byte SDUs");
+      if (desc_count != desc0)
+        fail($sformatf("%0d descriptors for unmapped or refused SDUs", desc_count - desc0));
+      expect_read(REG_CE_LEVEL, 0, '1, "CE_LEVEL after the flood of one-byte SDUs");
+      drain_q.push_back(drain_req(3500, 6, 0));
+      ce_reader_on = 1;
+      settle_and_check();
+      write_ok(REG_Q_CTRL + 4 * 6, 0);
+      map_channel(1, 0, 0);
     endtask
 
     // Every queue is offered four times its size, with releases that cover
@@ -3126,6 +3214,74 @@ module demux_tb;
         send(b);
       end
       fabric_tick(60);
+      ce_reader_on = 1;
+      settle_and_check();
+      ce_level_in_core_reset();
+    endtask
+
+    // Ten one-byte CEs make 20 entries, of which 1 to 12 are read. CE_LEVEL
+    // is then read in every fabric cycle across a core reset of 3 to 40
+    // cycles at a random phase, and may only give the old level or 0.
+    task automatic ce_level_in_core_reset();
+      int bad = 0;
+      stop_ce_reader();
+      for (int trial = 0; trial < 12; trial++) begin
+        int        taken  = trial + 1;
+        int        cycles = rng.range(3, 40);
+        int        reads  = 16 + int'(cycles * core_period / fabric_period);
+        Block      b      = new_block(0, rng);
+        AhbOp      ops[$];
+        bit [31:0] level;
+        bit        err;
+        repeat (10) b.ce_fixed(61, rng);
+        b.finish(rng);
+        send(b);
+        wait_lanes();
+        core_tick(40);
+        repeat (taken) reg_read(REG_CE_DATA_HI, level, err);
+        reg_read(REG_CE_LEVEL, level, err);
+        if (err || level != 20 - taken)
+          fail($sformatf("testbench: CE_LEVEL reads %0d before the core reset, expected %0d", level, 20 - taken));
+
+        // Reads back to back, the reset asserted a few reads in
+        for (int i = 0; i < reads; i++) begin
+          AhbOp op = make_op(OP_READ, REG_CE_LEVEL);
+          op.seq = (i > 0);
+          ops.push_back(op);
+          ahb_q.push_back(op);
+        end
+        fabric_tick(3);
+        #(rng.range(0, int'(fabric_period)));
+        @(posedge vif.core_clk);
+        #(core_period * (0.1 + 0.8 * rng.range(0, 1000) / 1000.0));
+        core_reset_assert(1);
+        core_tick(cycles - 1);
+        core_release();
+        while (!ops[reads - 1].done)
+          fabric_tick();
+
+        // Old level or 0 in every read, 0 at the end
+        foreach (ops[i]) begin
+          if (ops[i].err) begin
+            fail("read of CE_LEVEL during a core reset got ERROR");
+            break;
+          end
+          if (ops[i].rdata != level && ops[i].rdata != 0) begin
+            bad++;
+            fail($sformatf("CE_LEVEL reads %0d (%08h) in a core reset of %0d cycles, read %0d of %0d, with %0d entries held and %0d read; expected %0d or 0",
+                           ops[i].rdata, ops[i].rdata, cycles, i + 1, reads, level, taken, level));
+            break;
+          end
+        end
+        if (ops[reads - 1].rdata != 0)
+          fail($sformatf("CE_LEVEL still reads %0d after a core reset of %0d cycles", ops[reads - 1].rdata, cycles));
+        core_tick(8);
+        wait_core_ready();
+      end
+      if (bad > 0)
+        note($sformatf("CE_LEVEL outside the old level and 0 in %0d of 12 core resets", bad));
+      clear_core_reset_flag();
+      ce_fifo_left_empty("core resets with CE_LEVEL read in every cycle");
       ce_reader_on = 1;
       settle_and_check();
     endtask
@@ -3379,6 +3535,7 @@ module demux_tb;
         write_ok(unlisted[i], 32'hFFFF_FFFF);
         expect_read(unlisted[i], 0, '1, "unlisted address");
       end
+      unlisted_after_id();
 
       // Read-only and write-one-to-clear fabric registers
       write_ok(REG_ID, 32'hFFFF_FFFF);
@@ -3526,6 +3683,31 @@ module demux_tb;
       check_op(ops[12], 0, '1, "IRQ_ENABLE after a write to another slave");
       ce_reader_on = 1;
       settle_and_check();
+    endtask
+
+    // Each unlisted address is read right behind a read of ID, with no
+    // transfer or only an IDLE in between, so a read that keeps the last read
+    // data returns the ID value.
+    task automatic unlisted_after_id();
+      bit [31:0] id           = {16'h444D, 8'h01, 8'(queues)};
+      int        addresses[$] = '{'h020, 'h024, 'h03C, 'h040, 'h0FC, 'h100, 'h1E0, 'h200, 'h3F8, 'h3FC};
+      int        others[5]    = '{'h01C, 'hA18, 'hA24, 'hB00, 'hFFC};
+      AhbOp      ops[$];
+      repeat (6)
+        addresses.push_back(4 * rng.range('h008, 'h0FF));
+      foreach (others[i])
+        addresses.push_back(others[i]);
+      foreach (addresses[i]) begin
+        ops.delete();
+        ops.push_back(make_op(OP_READ, REG_ID));
+        if (i % 3 == 2)
+          ops.push_back(make_op(OP_IDLE, addresses[i]));
+        ops.push_back(make_op(OP_READ, addresses[i]));
+        ops[ops.size() - 1].seq = (i % 2 == 1);
+        run_ops(ops);
+        check_op(ops[0], id, '1, "ID");
+        check_op(ops[ops.size() - 1], 0, '1, $sformatf("unlisted address %03h read right after ID", addresses[i]));
+      end
     endtask
 
     // ------------------------------------------------------------------------
@@ -3724,6 +3906,9 @@ module demux_tb;
       settle_and_check();
       core_reset_midblock();
       core_reset_short();
+      short_reset_after_write();
+      short_reset_during_write();
+      clear_core_reset_flag();
     endtask
 
     // Lane 0 is cut off inside an SDU whose payload reads as timing advance
@@ -3854,6 +4039,98 @@ module demux_tb;
       check_core_registers_clear("after a core reset shorter than a clock period", -1);
       clear_core_reset_flag();
       ce_fifo_left_empty("a core reset shorter than a clock period");
+    endtask
+
+    // Core reset input low for the given width in ps, placed at a random
+    // phase between two core_clk edges
+    task automatic core_reset_pulse(real width);
+      real room = core_period * 0.9 - width;
+      @(posedge vif.core_clk);
+      #(core_period * 0.05 + room * rng.range(0, 1000) / 1000.0);
+      core_reset_assert(1);
+      held_sdus.delete();
+      #(width);
+      core_short_reset = 1;
+      set_resets(1'b1, drv_fabric_rst_n);
+    endtask
+
+    function automatic real short_width(bit few_ps);
+      return few_ps ? real'(rng.range(2, 9)) : real'(rng.range(10, int'(core_period * 0.85)));
+    endfunction
+
+    // A core-register write answered OKAY, then a short pulse, after which
+    // the register must read 0. The parity of core-register accesses since
+    // the last reset decides the level that the request toggle is left at,
+    // so every second trial reads Q_BASE[2] before its write to cover both.
+    task automatic short_reset_after_write();
+      for (int trial = 0; trial < 16; trial++) begin
+        bit        on_map = (trial % 4 < 2);
+        int        addr   = on_map ? REG_LCID_MAP + 4 * 5 : REG_Q_CTRL + 4 * 2;
+        string     name   = on_map ? "LCID_MAP[5]" : "Q_CTRL[2]";
+        string     extra  = (trial % 2 == 1) ? "one read" : "no read";
+        real       width  = short_width(trial % 8 < 4);
+        bit [31:0] v;
+        bit        err;
+        if (trial % 2 == 1)
+          expect_read(REG_Q_BASE + 4 * 2, 0, '1, "Q_BASE[2] before a short core reset");
+        write_ok(addr, on_map ? 32'h0000_0105 : 32'h0000_0001);
+        core_tick(rng.range(1, 20));
+        core_reset_pulse(width);
+
+        // Read back, then clear in any case to keep the count of accesses
+        core_tick(20);
+        wait_core_ready();
+        reg_read(addr, v, err);
+        if (err)
+          fail($sformatf("read of %s after a short core reset got ERROR", name));
+        else if (v != 0)
+          fail($sformatf("%s reads %08h after a core reset of %0.0f ps that followed its write (trial %0d, %s before the write), expected 0",
+                         name, v, width, trial, extra));
+        write_ok(addr, 0);
+      end
+    endtask
+
+    // A pulse within about three fabric cycles of the address phase of a
+    // write to LCID_MAP, while the write waits for the core domain
+    task automatic short_reset_during_write();
+      int lost = 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        int        channel = rng.range(0, 63);
+        real       width   = short_width(trial % 2);
+        AhbOp      op      = make_op(OP_WRITE, REG_LCID_MAP + 4 * channel, {23'b0, 1'b1, 2'b0, 6'(rng.range(0, 63))});
+        longint    fabric_at;
+        bit [31:0] v;
+        bit        err;
+        op.no_apply = 1;
+        ahb_q.push_back(op);
+        while (op.start_fabric == 0)
+          fabric_tick();
+        #(rng.range(0, int'(fabric_period * 2.6)));
+        fabric_at = fabric_cycle;
+        core_reset_pulse(width);
+        while (!op.done)
+          fabric_tick();
+
+        // ERROR unless answered before the reset reached the fabric side, and
+        // the entry cleared in either case
+        if (!op.err && op.end_fabric > fabric_at + 4)
+          fail($sformatf("write of LCID_MAP[%0d] in progress at a core reset of %0.0f ps ended with OKAY %0d fabric cycles later",
+                         channel, width, op.end_fabric - fabric_at));
+        core_tick(20);
+        wait_core_ready();
+        reg_read(REG_LCID_MAP + 4 * channel, v, err);
+        if (err) begin
+          fail($sformatf("read of LCID_MAP[%0d] after a short core reset got ERROR", channel));
+        end else if (v != 0) begin
+          string answer = op.err ? "ERROR" : "OKAY";
+          lost++;
+          fail($sformatf("LCID_MAP[%0d] reads %08h after a core reset of %0.0f ps during its write of %08h (answered %s), expected 0",
+                         channel, v, width, op.wdata, answer));
+          write_ok(REG_LCID_MAP + 4 * channel, 0);
+        end
+      end
+      if (lost > 0)
+        note($sformatf("%0d of 24 writes in progress at a short core reset were in effect after it", lost));
     endtask
 
     // ------------------------------------------------------------------------
