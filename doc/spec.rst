@@ -1098,22 +1098,27 @@ Run               Drives and checks
                   or a CE, L = 0xFFFF at offsets 0 and 3, a release out of
                   range
 ``queue_full``    Four lanes on one nearly full queue, an SDU larger than its
-                  queue, every SDU stored once or counted once, and every
-                  queue's pointers and releases wrapped through its region
+                  queue, every SDU stored once or counted once, every
+                  queue's pointers and releases wrapped through its region,
+                  and one-byte SDUs that are unmapped or refused on four
+                  lanes at 110.0 Gb/s or more
 ``ce_fifo``       CE FIFO full, back-to-back one-byte CEs, CE drop counting
-                  and the interrupt
+                  and the interrupt, and ``CE_LEVEL`` read in every fabric
+                  cycle across core resets
 ``contention``    Two lanes and the drain on the same banks, back-to-back
                   one-byte SDUs with a second lane on the same banks, more
                   than four descriptors ready at once (section 4.1)
 ``ahb``           Every register, back-to-back reads, IDLE with ``hsel``
-                  high, wait states on core registers. The protocol checker
+                  high, wait states on core registers, unlisted addresses
+                  read right after ``ID``. The protocol checker
                   and the check that handshake outputs change only at their
                   clock edge run in every run
 ``core_reset``    Core reset alone in mid-traffic, descriptors held across it,
                   core-register writes at several clock phases, an access in
-                  the first cycle after the reset, and a reset inside a block
+                  the first cycle after the reset, a reset inside a block
                   on every lane, whose rest comes without ``tfirst`` and is
-                  discarded
+                  discarded, and resets shorter than a core period after and
+                  during core-register writes
 ``fabric_reset``  Fabric reset alone with CEs in traffic and ``tready`` high,
                   core-register accesses in their wait states, transfers taken
                   into the reset by another slave's ``hready`` or presented
