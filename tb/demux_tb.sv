@@ -2964,10 +2964,13 @@ module demux_tb;
       wrap_every_queue();
     endtask
 
-    // One-byte SDUs back to back on every lane, each unmapped (channel 7,
-    // map entry disabled) or refused (channel 1, on queue 6 of size 0). As
+    // Short SDUs back to back on every lane, each unmapped (channel 7, map
+    // entry disabled) or refused (channel 1, on queue 6 of size 0). As
     // nothing is stored, every lane must take a beat in every cycle. Line
     // 3500, the base of queue 6, holds a stored line that must not change.
+    // A quarter of the SDUs carry two bytes, which moves the beats with two
+    // subheaders against the edges that drop two lines. With one-byte SDUs
+    // alone the two keep a fixed phase and never meet.
     task automatic refused_flood();
       localparam int BLOCKS = 5;
       localparam int SKIP   = 40;
@@ -3005,12 +3008,14 @@ module demux_tb;
         lane_hold[l] = 1;
         repeat (BLOCKS) begin
           Block b = new_block(l, rng);
-          repeat (120) begin
+          // Whole beats only, since a short last beat would count against the window
+          for (int i = 0; i < 120 || b.size() % 4 != 0; i++) begin
+            int length = (i < 120 && rng.chance(25)) ? 2 : 1;
             if (rng.chance(50)) begin
-              b.sdu(7, 1, rng, 0);
+              b.sdu(7, length, rng, 0);
               unmapped++;
             end else begin
-              b.sdu(1, 1, rng, 0);
+              b.sdu(1, length, rng, 0);
               refused++;
             end
           end
@@ -3031,19 +3036,19 @@ module demux_tb;
       for (int l = 0; l < 4; l++)
         low[l] += lane_ready_low[l];
       gbps = window_bytes * 8000.0 / (WINDOW * core_period);
-      note($sformatf("refused one-byte SDUs: %0.1f Gb/s over %0d cycles, tready low in %0d, %0d, %0d and %0d cycles",
+      note($sformatf("refused short SDUs: %0.1f Gb/s over %0d cycles, tready low in %0d, %0d, %0d and %0d cycles",
                      gbps, WINDOW, low[0], low[1], low[2], low[3]));
       if (gbps < 110.0)
-        fail($sformatf("one-byte SDUs that are unmapped or refused taken at %0.1f Gb/s, expected at least 110.0 (tready low in %0d, %0d, %0d and %0d of %0d cycles on lanes 0 to 3)",
+        fail($sformatf("short SDUs that are unmapped or refused taken at %0.1f Gb/s, expected at least 110.0 (tready low in %0d, %0d, %0d and %0d of %0d cycles on lanes 0 to 3)",
                        gbps, low[0], low[1], low[2], low[3], WINDOW));
 
       // Nothing stored, every SDU counted
       wait_quiet();
-      expect_count(REG_SDU_UNMAPPED, unmapped, unmapped, "SDU_UNMAPPED after the flood of one-byte SDUs");
-      expect_count(REG_SDU_DROPPED, refused, refused, "SDU_DROPPED after the flood of one-byte SDUs");
+      expect_count(REG_SDU_UNMAPPED, unmapped, unmapped, "SDU_UNMAPPED after the flood of short SDUs");
+      expect_count(REG_SDU_DROPPED, refused, refused, "SDU_DROPPED after the flood of short SDUs");
       if (desc_count != desc0)
         fail($sformatf("%0d descriptors for unmapped or refused SDUs", desc_count - desc0));
-      expect_read(REG_CE_LEVEL, 0, '1, "CE_LEVEL after the flood of one-byte SDUs");
+      expect_read(REG_CE_LEVEL, 0, '1, "CE_LEVEL after the flood of short SDUs");
       drain_q.push_back(drain_req(3500, 6, 0));
       ce_reader_on = 1;
       settle_and_check();
