@@ -1100,8 +1100,8 @@ Run               Drives and checks
 ``queue_full``    Four lanes on one nearly full queue, an SDU larger than its
                   queue, every SDU stored once or counted once, every
                   queue's pointers and releases wrapped through its region,
-                  and one-byte SDUs that are unmapped or refused on four
-                  lanes at 110.0 Gb/s or more
+                  and one- and two-byte SDUs that are unmapped or refused
+                  on four lanes at 110.0 Gb/s or more
 ``ce_fifo``       CE FIFO full, back-to-back one-byte CEs, CE drop counting
                   and the interrupt, and ``CE_LEVEL`` read in every fabric
                   cycle across core resets
