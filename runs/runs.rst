@@ -25,7 +25,9 @@ that of its routed database with the clock nets of run 32's naming fault
 renamed, and its DRC figure the router's count after its tenth iteration. Run 36's
 row gives its trial i after the global route stage's repairs, at four
 threads on a faster machine than that of runs 30 to 35. Run 37's row gives
-its trial f after the global route stage's repairs, at four threads.
+its trial f after the global route stage's repairs, at four threads. Run 39's
+row gives the RTL with the four port defects mended after the global route
+stage's repairs, at eight threads on a new machine.
 
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================
 Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      Overflow  DRC      Std-cell area (um2)
@@ -68,4 +70,5 @@ Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      O
 36    Placement repair, branches  groute      -200       -32         +4        0.034%    --       --
 37    Allocator copies, clocks    groute      -144       -25         +2        0.040%    --       --
 38    Setup repair on routes      groute      -74        -4          +2        0.040%    --       --
+39    Port defects, new RTL       groute      -180       -5          +10       0.042%    --       21,256
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================

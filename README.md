@@ -30,10 +30,18 @@ integration notes are in `doc/`.
 The block is not signed off. The last whole sign-off run is run 15's
 (commit 70c12f7), whose verdict was `SIGNOFF FAIL`, and its misses stand in
 `signoff/pending` with their figures and causes. The RTL was frozen at
-commit 10cd8b6 and has changed three times since, each with its report
-reason (specification, sections 1.1, 4.4, 5 and 8.1). The landing checks
-pass (`make ci` through `.ci/run` on a clean clone of commit 861fb8c with an
-empty environment: 4 of 4 in 19 minutes).
+commit 10cd8b6 and has changed four times since, each with its report
+reason (specification, sections 1.1, 4.3, 4.4, 5 and 8.1). The last change
+(commit 27277cd) mends four defects at the ports: a core reset shorter than
+about two core cycles could perform the last core-register write again,
+`CE_LEVEL` could read up to 127 while a core reset flushed the CE FIFO,
+unmapped or refused one-byte SDUs held the lanes to three beats in four, and
+reads of 0x020 to 0x3FC returned the previous read's data. The bench checks
+each of them and fails on the previous RTL (run 39). The present RTL has not
+been laid out: run 39 took it through the global route stage, and no routed
+database or sign-off run of it exists. The landing checks pass (`make ci`
+through `.ci/run` on a clean clone of commit 43b1b89 with an empty
+environment: 4 of 4 in 14 minutes).
 
 The fifth whole pass (run 30, commit fcf363d) ran the current flow from
 synthesis into detailed routing: setup -12.6 ps after placement, -89.9 ps
@@ -83,7 +91,11 @@ Closed since run 15:
 
 Open, with the run that measured each:
 
-- Setup on the global routes. The global route stage now repairs setup on
+- Setup on the global routes. On the present RTL the global route stage
+  ends at -179.9 ps and -4.8 ns at SS with hold +10.0 ps at FF (run 39, eight
+  threads). Its two worst endpoints share one rerouted net in the allocator's
+  lookup, a BUFx3 repair buffer driving 75 fF, and the next is the grant into
+  the lookup at -74.4 ps. The stage repairs setup on
   the routes (commit c555762). On run 37's trial f tree one round of it took
   the stage from -143.7 ps and -23.8 ns after repair_design to -74.3 ps and
   -4.3 ns at SS, with hold +2.1 ps at FF from 765 hold cells and overflow at
@@ -113,8 +125,9 @@ Open, with the run that measured each:
   -210.5 ns of setup and -8.9 ps of hold at FF routed (run 34).
 - Clocks: port-register skew and clock-pin slew at TT (run 15), met at the
   tree stage on placement parasitics (run 25) and not yet measured routed.
-- Mutants: two survivors of run 15's draw are recorded in run 18. A core
-  reset shorter than a clock period is now tested in the bench (run 36).
+- Mutants: the draw on the present RTL leaves survivor 3 of run 18 alone
+  (29 of 30, run 39). A core reset shorter than a clock period is tested in
+  the bench (runs 36 and 39).
 - `runs/signoff.csv` is written once a pass is the candidate.
 
 The table gives each target of the specification against the latest
@@ -124,15 +137,15 @@ Placement, tree and global route figures of later runs stand beside them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Ingest throughput | at least 110 Gb/s (16 bytes per cycle) | 110.1 Gb/s over the burst window | bench `workload`, run 15 |
-| Descriptor latency | at most 12 cycles | 11 cycles | bench `latency`, run 15 |
-| Testbench runs | all pass | 12 of 12 | run 15 |
-| Coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | run 15 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 15 |
-| Core clock, setup at SS | 860.16 MHz, no negative slack; within 5% (-58 ps) at placement | -586.6 ps routed (3,237 endpoints) in run 15. Run 30: -12.6 ps after placement, -89.9 ps after the tree, -440.1 ps on the global routes before repair and -299.4 ps after the stage's repairs. Run 32: -81.6 ps after the tree, -348.1 ps after the global route stage's repairs, on the present derates. Run 38: -74.3 ps and -4.3 ns after the global route stage with one round of setup repair on the routes | run 15, run 30, run 32, run 38 |
+| Ingest throughput | at least 110 Gb/s (16 bytes per cycle) | 110.1 Gb/s over the burst window, and at least 110.0 Gb/s with unmapped or refused one- and two-byte SDUs | bench `workload` and `queue_full`, run 39 |
+| Descriptor latency | at most 12 cycles | 11 cycles | bench `latency`, run 39 |
+| Testbench runs | all pass | 12 of 12 on the RTL and on the synthesized netlist | run 39 |
+| Coverage | 90% of lines and of branches | 100% of lines, 99.4% of branches | run 39 |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | run 39 |
+| Core clock, setup at SS | 860.16 MHz, no negative slack; within 5% (-58 ps) at placement | -586.6 ps routed (3,237 endpoints) in run 15. Run 30: -12.6 ps after placement, -89.9 ps after the tree, -440.1 ps on the global routes before repair and -299.4 ps after the stage's repairs. Run 32: -81.6 ps after the tree, -348.1 ps after the global route stage's repairs, on the present derates. Run 38: -74.3 ps and -4.3 ns after the global route stage with one round of setup repair on the routes. Run 39, present RTL at eight threads: -8.3 ps after placement, -11.3 ps after the tree, -179.9 ps and -4.8 ns after the global route stage | run 15, run 30, run 32, run 38, run 39 |
 | Fabric clock, setup at SS | 307.2 MHz | -650.9 ps output setup in shift in run 15, from fabric_rst_n to irq, which the shift mode's reset case analysis removes | run 15 |
-| Hold | no negative slack | -240.3 ps at FF (5,432 endpoints), -284.8 ps at SS routed in run 15. Run 30: +5.2 ps at FF and +7.5 ps at SS after the tree stage's repair, -138.4 ps at FF on the global routes before repair, +7.0 ps at FF and +14.9 ps at SS after the stage's repairs (3,421 hold cells). Run 32: +0.1 ps at FF and +8.3 ps at SS after the stage's repairs (770 hold cells). Run 38: +2.1 ps at FF and +6.1 ps at SS after them (765 hold cells) | run 15, run 30, run 32, run 38 |
-| Placed cells | about 50,000 (estimate) | 140,284 at `QUEUES` 24 after routing in run 15; 136,399 after placement and 143,909 after the tree in run 30 | run 15, run 30 |
+| Hold | no negative slack | -240.3 ps at FF (5,432 endpoints), -284.8 ps at SS routed in run 15. Run 30: +5.2 ps at FF and +7.5 ps at SS after the tree stage's repair, -138.4 ps at FF on the global routes before repair, +7.0 ps at FF and +14.9 ps at SS after the stage's repairs (3,421 hold cells). Run 32: +0.1 ps at FF and +8.3 ps at SS after the stage's repairs (770 hold cells). Run 38: +2.1 ps at FF and +6.1 ps at SS after them (765 hold cells). Run 39: +10.0 ps at FF and +11.3 ps at SS after them (843 hold cells) | run 15, run 30, run 32, run 38, run 39 |
+| Placed cells | about 50,000 (estimate) | 140,284 at `QUEUES` 24 after routing in run 15; 141,188 after placement and 147,860 after the tree on the present RTL in run 39 | run 15, run 39 |
 | Macros | 19 | 16 banks, 2 descriptor regfiles, 1 CE regfile | run 15 |
 | Outline | rectangle 1.6:1 | 373.248 x 233.28 um die (1.600), core 368.928 x 228.96 um, fixed at freeze | run 15 |
 | Utilization | 53% at the start | 48.4% of the fixed core at the floorplan, 53.1% routed (decap and filler cells left out) | run 15 |
