@@ -10,8 +10,8 @@ Four defects at the ports of ``demux`` were mended in one change of the RTL
 (commit 27277cd), each with a bench check that fails on the previous RTL.
 The new RTL was then taken through the flow from synthesis to the end of the
 global route stage on a new machine, at eight threads. It was not routed in
-detail, so it has no layout and no sign-off run yet. A placement trial on
-the allocator's channel guide ran beside it at four threads.
+detail, so it has no layout and no sign-off run yet. Two trials of a longer
+channel guide for the allocator followed, and that guide was merged.
 
 1 Defects and causes
 ====================
@@ -115,7 +115,10 @@ Each setup round ended at about +10 ps by the repair's own count, 772 and 335
 endpoints taken up, and read -202.7 ps and -179.9 ps on the new routes of the
 nets it changed. The two worst endpoints, at -179.9 and -157.6 ps, share one
 net: a BUFx3 repair buffer in the allocator's lookup drives 75.0 fF at 239 ps
-of slew, and the AO32x1 behind it takes 347 ps. The next path, -74.4 ps, is
+of slew, and the AO32x1 behind it takes 347 ps. The buffer sits at x = 198.8
+um and its two loads at 246.3 and 278.1 um, 80 um away along the channel, so
+the 75 fF point to a route several times that length, across the clock
+root's column where the channel overflows. The next path, -74.4 ps, is
 the grant's queue into the lookup, as in run 38. TNS after the stage is close
 to run 38's trial a (-4.8 ns against -4.3 ns), while the worst path rests on
 that one rerouted net.
@@ -135,9 +138,57 @@ run on into the east region, up to 16 um short of the descriptor macros
 longer channel::
 
     place: setup repair call 4, worst slack -60.2 ps, 10.8 ps gained
-    after the tree           setup slow WNS    -41.1 TNS    -2578.6   hold fast WNS  -222.8 TNS  -55353.0   hold slow WNS  -393.2 (ps)
+    after the clock tree     setup slow WNS    -46.1 TNS    -2202.0   hold fast WNS     6.2 TNS       0.0   hold slow WNS    14.6 (ps)
 
-against -8.3 ps and -8.5 ps on the landed guide.
+against -8.3 ps and -11.3 ps on the landed guide. On the global routes the
+picture turns. Run without setup repair on the routes
+(``GROUTE_SETUP_REPAIR_PASSES=0``, four threads)::
+
+    overflow                             1941
+    overflow (% of resource)           0.0193
+    after global route       setup slow WNS   -290.2 TNS   -69040.0   hold fast WNS  -101.4 TNS   -3987.5   hold slow WNS   -95.5 (ps)
+    after repair_design 2    setup slow WNS   -195.3 TNS   -36707.0   hold fast WNS   -67.5 TNS  -18061.1   hold slow WNS   -59.0 (ps)
+    after repair             setup slow WNS   -199.0 TNS   -37309.8   hold fast WNS     1.3 TNS       0.0   hold slow WNS    10.0 (ps)
+
+=========================  ============  ============  ===========  ===========
+Guide                      Overflow      Wire demand   Setup on     After
+                                         (tracks)      routes (ps)  repair_design
+=========================  ============  ============  ===========  ===========
+Landed (60%)               4,224         3,370,575     -362.3       -173.0
+Trial a (48%)              1,941         3,508,295     -290.2       -195.3
+=========================  ============  ============  ===========  ===========
+
+Overflow fell by more than half, M4 from 1,545 to 706 and M6 from 1,723 to
+882, and the routes read 72 ps and 76 ns better before any repair, although
+placement read 52 ps worse. The overflowing g-cells fell from 4,409 to 1,873
+(``39-congestion-guide.png``), in the channel from 3,408 to 1,115.
+
+Trial b ran the whole global route stage, with both setup rounds, on trial
+a's tree at eight threads, as the landed pass did::
+
+    after repair_design 2    setup slow WNS   -195.3 TNS   -36707.0   hold fast WNS   -67.5 TNS  -18061.1   hold slow WNS   -59.0 (ps)
+    after setup repair 1     setup slow WNS   -150.9 TNS    -8121.9   hold fast WNS   -67.5 TNS  -18072.9   hold slow WNS   -59.0 (ps)
+    after setup repair 2     setup slow WNS   -136.4 TNS    -5380.2   hold fast WNS   -67.5 TNS  -18079.9   hold slow WNS   -59.0 (ps)
+    after repair             setup slow WNS   -136.4 TNS   -11136.5   hold fast WNS     1.3 TNS       0.0   hold slow WNS    10.0 (ps)
+
+=========================  ===========  ===========  ==========  ==========
+Guide                      Overflow     WNS (ps)     TNS (ns)    Hold FF
+                                                                 (ps)
+=========================  ===========  ===========  ==========  ==========
+Landed (60%)               0.0419%      -179.9       -4.8        +10.0
+Trial b (48%)              0.0193%      -136.4       -11.1       +1.3
+=========================  ===========  ===========  ==========  ==========
+
+The rounds took 1,942 and 1,171 s and ended at -17.7 and -18.7 ps by their
+own count, short of their targets, where the landed pass's ended at +10 ps
+and then lost 190 ps on the new routes. The worst path is a lane's resolve
+into the allocator's lookup. The hold repair took TNS from -5.4 to -11.1 ns.
+The longer channel guide was merged (commit 47e3e2e), for
+the halved overflow and the 43 ps of worst slack, with its TNS cost noted
+here. Its placement and tree ran at four threads and its global route
+stage at eight, so no pass at one thread count has run with it, and no
+detailed route tells yet whether the lower overflow lowers the router's
+markers.
 
 5 Not run
 =========

@@ -60,7 +60,9 @@ Closed since run 15:
   105 at -156.8 ps) from the global route stage's list (run 37).
 - Global route overflow. The allocator is placed whole in the channel
   guide, which took overflow from 80,961 (0.77%, run 17) to 2,743 (0.026%,
-  run 30), within the flow's limit. The flow stops at global routing on
+  run 30), within the flow's limit. The guide may run past the bank field into
+  the east region, which halved the overflow on the present RTL, from
+  0.0419% to 0.0193% (run 39, trial a). The flow stops at global routing on
   overflow over the limit (`OVERFLOW_CONTINUE=1` overrides it for a
   diagnostic pass).
 - Shift mode. Both resets are held inactive by case analysis in the shift
@@ -93,7 +95,9 @@ Open, with the run that measured each:
 
 - Setup on the global routes. On the present RTL the global route stage
   ends at -179.9 ps and -4.8 ns at SS with hold +10.0 ps at FF (run 39, eight
-  threads). Its two worst endpoints share one rerouted net in the allocator's
+  threads), and at -136.4 ps and -11.1 ns with hold +1.3 ps at FF with the
+  longer channel guide of commit 47e3e2e (trial b, placement and tree at
+  four threads, the global route stage at eight). Its two worst endpoints share one rerouted net in the allocator's
   lookup, a BUFx3 repair buffer driving 75 fF, and the next is the grant into
   the lookup at -74.4 ps. The stage repairs setup on
   the routes (commit c555762). On run 37's trial f tree one round of it took
