@@ -67,6 +67,15 @@ pass::
 the mended RTL every run passes, with 110.1 Gb/s in ``workload`` and 11
 cycles of descriptor latency.
 
+The checks have known limits. The short core reset pulses fall strictly
+between two core edges, so pulses that straddle an edge are not tried. The
+unlisted-address check reads 16 of the 248 word addresses from 0x020 to
+0x3FC, always right after a read of ``ID``. The flood checks that no line is
+written only at the refused queue's base line, besides the counters and the
+absence of descriptors. The bench cannot set ``QUEUES``, so the checks run at
+24 only. A scratch copy of the RTL at 48 failed the same four runs before
+the mend.
+
 The first form of the flood, one-byte SDUs only, left a mutant of the SDU
 queue's double pop alive: double requests and double drops were locked in
 phase and never met. Mixing two-byte SDUs into the flood made them meet 26
