@@ -232,7 +232,6 @@ foreach inst [$block getInsts] {
 set halo 1080
 set core [$block getCoreArea]
 set field_x0 [$core xMax]
-set field_x1 [$core xMin]
 set middle_y0 [$core yMin]
 set middle_y1 [$core yMax]
 set east_x0 [$core xMax]
@@ -241,7 +240,6 @@ foreach inst [$block getInsts] {
     switch -glob -- [[$inst getMaster] getName] {
         fakeram_256x128 {
             set field_x0  [expr {min($field_x0, [$box xMin])}]
-            set field_x1  [expr {max($field_x1, [$box xMax])}]
             if {[$box yMax] < [$core yCenter]} {
                 set middle_y0 [expr {max($middle_y0, [$box yMax])}]
             } else {
