@@ -95,11 +95,12 @@ Open, with the run that measured each:
 
 - Setup on the global routes. On the present RTL the global route stage
   ends at -179.9 ps and -4.8 ns at SS with hold +10.0 ps at FF (run 39, eight
-  threads), and at -136.4 ps and -11.1 ns with hold +1.3 ps at FF with the
-  longer channel guide of commit 47e3e2e (trial b, placement and tree at
-  four threads, the global route stage at eight). Its two worst endpoints share one rerouted net in the allocator's
-  lookup, a BUFx3 repair buffer driving 75 fF, and the next is the grant into
-  the lookup at -74.4 ps. The stage repairs setup on
+  threads). Its two worst endpoints share one rerouted net in the
+  allocator's lookup, a BUFx3 repair buffer driving 75 fF, and the next is
+  the grant into the lookup at -74.4 ps. With the longer channel guide of
+  commit 47e3e2e the stage ends at -136.4 ps and -11.1 ns with hold +1.3 ps
+  at FF (trial b, placement and tree at four threads, the global route stage
+  at eight), its worst path a lane's resolve into the lookup. The stage repairs setup on
   the routes (commit c555762). On run 37's trial f tree one round of it took
   the stage from -143.7 ps and -23.8 ns after repair_design to -74.3 ps and
   -4.3 ns at SS, with hold +2.1 ps at FF from 765 hold cells and overflow at
