@@ -40,8 +40,8 @@ reads of 0x020 to 0x3FC returned the previous read's data. The bench checks
 each of them and fails on the previous RTL (run 39). The present RTL has not
 been laid out: run 39 took it through the global route stage, and no routed
 database or sign-off run of it exists. The landing checks pass (`make ci`
-through `.ci/run` on a clean clone of commit d4124da with an empty
-environment: 4 of 4 in 14 minutes).
+through `.ci/run` on a clean clone of commit edd6548 with an empty
+environment: 4 of 4 in 15 minutes).
 
 The fifth whole pass (run 30, commit fcf363d) ran the current flow from
 synthesis into detailed routing: setup -12.6 ps after placement, -89.9 ps
