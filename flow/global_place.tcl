@@ -223,23 +223,21 @@ foreach inst [$block getInsts] {
 }
 
 # The west guide is the west region less the CE FIFO macro, and the channel
-# guide the middle channel from its west end, sized to hold its cells at 0.45
-# of its area, a little under the core's starting utilization. It may run on
-# past the field into the east region, up to 16 um short of the descriptor
-# macros. Ended at the field, it held them at 0.60, and its global routes
-# overflowed twice as much (run 39). Global placement fences every region,
+# guide the west end of the middle channel, sized to hold its cells at 0.45
+# of its area, a little under the core's starting utilization. Global placement fences every region,
 # so cells outside the groups are kept out of both.
 set halo 1080
 set core [$block getCoreArea]
 set field_x0 [$core xMax]
+set field_x1 [$core xMin]
 set middle_y0 [$core yMin]
 set middle_y1 [$core yMax]
-set east_x0 [$core xMax]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     switch -glob -- [[$inst getMaster] getName] {
         fakeram_256x128 {
             set field_x0  [expr {min($field_x0, [$box xMin])}]
+            set field_x1  [expr {max($field_x1, [$box xMax])}]
             if {[$box yMax] < [$core yCenter]} {
                 set middle_y0 [expr {max($middle_y0, [$box yMax])}]
             } else {
@@ -249,9 +247,6 @@ foreach inst [$block getInsts] {
         fakeregfile_64x64 {
             set ce_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        fakeregfile_128x64 {
-            set east_x0 [expr {min($east_x0, [$box xMin])}]
-        }
     }
 }
 lassign $ce_box ce_x0 ce_y0 ce_x1 ce_y1
@@ -259,7 +254,7 @@ set west_x1 [expr {$field_x0 - $halo}]
 set channel_y0 [expr {$middle_y0 + $halo}]
 set channel_y1 [expr {$middle_y1 - $halo}]
 set channel_width [expr {[dict get $areas channel] / 0.45 / ($channel_y1 - $channel_y0)}]
-set channel_x1 [expr {min($west_x1 + int($channel_width), $east_x0 - 16 * $dbu)}]
+set channel_x1 [expr {min($west_x1 + int($channel_width), $field_x1 - 16 * $dbu)}]
 set guide_boxes [dict create \
     west [list \
         [list [$core xMin] [$core yMin] $west_x1 [expr {$ce_y0 - $halo}]] \
