@@ -36,7 +36,7 @@ the whole macro field, and a partition boundary would cut exactly those paths.
 ---------
 
 The units are listed below in data-flow order with the cells that synthesis
-gave them at ``QUEUES`` = 24 in run 15. Cells and area are those of the
+gave them at ``QUEUES`` = 24 in run 39. Cells and area are those of the
 hierarchical netlist before flattening, standard cells only (the 19 macros are
 in section 7), and a unit with several instances is counted over all of them.
 The estimate is the plan that the outline was first drawn from, and a unit
@@ -46,20 +46,20 @@ without one had no row of its own in that plan.
 | Unit                 | Instances | Estimate | Cells   | Area    | Function                           |
 |                      |           | (cells)  |         | (um2)   |                                    |
 +======================+===========+==========+=========+=========+====================================+
-| Subheader walker     | 4         | 10,000   | 23,819  | 2,874   | Candidate decode at every window   |
+| Subheader walker     | 4         | 10,000   | 23,728  | 2,868   | Candidate decode at every window   |
 |                      |           |          |         |         | position, chain resolve in one     |
 |                      |           |          |         |         | cycle                              |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
-| Skid, classify and   | 4         |          | 3,602   | 481     | Two-entry ingest skid, byte        |
+| Skid, classify and   | 4         |          | 3,528   | 477     | Two-entry ingest skid, byte        |
 | lane control         |           |          |         |         | classify, wake flop                |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
-| Aligner, line FIFO   | 4         | 10,000   | 19,340  | 2,757   | Packs SDU bytes into lines,        |
-| and SDU queue        |           |          |         |         | 4-entry line FIFO, SDU fields and  |
-|                      |           |          |         |         | results                            |
+| Aligner, line FIFO   | 4         | 10,000   | 23,507  | 3,402   | Packs SDU bytes into lines,        |
+| and SDU queue        |           |          |         |         | 4-entry line FIFO, fields and      |
+|                      |           |          |         |         | results of eight SDU requests      |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
 | CE staging           | 4         |          | 11,853  | 1,498   | CE subheader decode and staging    |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
-| Queue allocator      | 1         | 9,000    | 40,565  | 5,321   | ``QUEUES`` contexts in flops,      |
+| Queue allocator      | 1         | 9,000    | 40,610  | 5,326   | ``QUEUES`` contexts in flops,      |
 |                      |           |          |         |         | LCID-to-queue map, reservations    |
 |                      |           |          |         |         | and releases                       |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
@@ -69,28 +69,28 @@ without one had no row of its own in that plan.
 +----------------------+-----------+----------+---------+---------+------------------------------------+
 | Write arbiter        | 1         |          | 2,530   | 382     | Bank grants, broadcast registers   |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
-| Drain and descriptor | 1         | 4,500    | 2,798   | 384     | Drain request pipeline, read mux   |
+| Drain and descriptor | 1         | 4,500    | 2,798   | 383     | Drain request pipeline, read mux   |
 | path                 |           |          |         |         | chain, descriptor staging and      |
 |                      |           |          |         |         | queue                              |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
-| CE writer and CE     | 1         | 2,000    | 949     | 135     | CE assembly, write arbitration,    |
+| CE writer and CE     | 1         | 2,000    | 951     | 135     | CE assembly, write arbitration,    |
 | FIFO control         |           |          |         |         | Gray pointers                      |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
-| AHB slave and        | 1         | 3,500    | 1,326   | 192     | Register file, counters,           |
+| AHB slave and        | 1         | 3,500    | 1,301   | 189     | Register file, counters,           |
 | registers            |           |          |         |         | interrupt, handshake into the core |
 |                      |           |          |         |         | domain                             |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
-| Clock gates, resets  |           | 1,000    | 100     | 16      | Root gate wrappers, reset          |
-| and synchronizers    |           |          |         |         | synchronizers and copies, top      |
-|                      |           |          |         |         | level                              |
+| Clock gates, resets  |           | 1,000    | 107     | 17      | Root gate wrappers, reset          |
+| and synchronizers    |           |          |         |         | synchronizers, relays and copies,  |
+|                      |           |          |         |         | top level                          |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
-| Total                |           | 50,000   | 120,674 | 16,382  |                                    |
+| Total                |           | 50,000   | 124,705 | 17,019  |                                    |
 +----------------------+-----------+----------+---------+---------+------------------------------------+
 
 The allocator is the largest departure from the estimate, because eight
 reservation ports each read every context, eight lookups read the 64-entry map
 and each port computes its start line and new free count (run 01). Its lookup
-holds 14,295 cells and the contexts, grant and release logic the other 26,270.
+holds 14,243 cells and the contexts, grant and release logic the other 26,367.
 
 The register bridge holds the write flag, address and data of an access from
 the edge before ``access_valid``. The allocator copies the flag, select and
@@ -101,28 +101,31 @@ through every context into the lookup's prefetch and missed setup by 200 ps
 on the global routes (run 36). An assertion checks in every access that the
 copies equal the bridge's outputs.
 
-The flat netlist that the floorplan reads holds 118,555 cells and 19,935 flops
-after the cleanup that follows flattening (run 37). Physical design adds tie
-cells, port, repair and hold buffers and the clock tree. The counts after each stage
-are given below, without taps, decap and fill cells.
+The flat netlist that the floorplan reads holds 121,678 cells, the 19 macros
+among them, and 20,620 flops after the cleanup that follows flattening (run
+39). Physical design adds tie cells, port, repair and hold buffers and the
+clock tree. The counts after each stage of run 39, which ran at eight threads,
+are given below without macros, taps, decap and fill cells.
 
 =========================================  ==========  ==========
 Stage                                      Cells       Run
 =========================================  ==========  ==========
-Synthesis, units before flattening         120,674     15
-Synthesis, flat netlist                    118,540     15
-Placement with repair                      135,845     15
-Placement with repair, region guides       136,360     16
-Same, with ``test_mode`` freed             136,365     16, again
-Clock tree and capped hold repair          140,284     15
-Detailed route and final database          140,284     15
+Synthesis, units before flattening         124,705     39
+Synthesis, flat netlist                    121,659     39
+Placement with repair                      141,188     39
+Clock tree and capped hold repair          147,860     39
+Global route with setup and hold repair    150,040     39
+Detailed route and final database          \--         40
 =========================================  ==========  ==========
 
-The placement with ``test_mode`` freed is run 16's made again with that port
-released for port buffering and repair, as the flow now runs it. No clock tree
-has been built on it, and run 16's tree without that change ended at 141,004
-cells. These counts are the planned size of the frozen design. Nothing was
-added to pad it and no function was removed to reach a size.
+The global route stage has no cell report of its own. Its log gives 150,026
+cells after the last hold repair, which is the detailed placer's count and
+leaves out the 14 cells fixed in the clock root row (the core root buffer, the
+eleven core root gates and the two branch buffers of the free clock). With
+them the stage holds 150,040 cells, the 147,860 of the clock tree stage and
+the 2,180 buffers and cloned gates that its repairs added. These counts are
+the planned size of the frozen design. Nothing was added to pad it and no
+function was removed to reach a size.
 
 A queue context holds 76 flops (base, size, write and read pointers, free
 count, lines to the end of the region, enable) and costs about 1,100 cells with
@@ -710,17 +713,17 @@ Core            368.928       228.960       84,470
 ==============  ============  ============  ============
 
 The die aspect is 1.600, and the core holds 848 rows of 0.27 um. The fixed
-core is filled as measured below. The floorplan counts the synthesized cells,
-each flop that scan will replace at the size of its scan twin, and no taps.
-The later figures include the taps and leave out decap and fill cells.
+core is filled as measured below in run 39. The floorplan counts the
+synthesized cells, each flop that scan will replace at the size of its scan
+twin, and no taps. The later figures include the taps and leave out decap and
+fill cells.
 
 =============================================  ===========  ======
 Stage                                          Utilization  Run
 =============================================  ===========  ======
-Floorplan, 17,609 um2 of cells                 48.39 %      15
-Placement with repair                          52.18 %      15
-Placement with repair, region guides           52.26 %      16
-Detailed route                                 53.13 %      15
+Floorplan, 18,182 um2 of cells                 49.07 %      39
+Placement with repair                          53.09 %      39
+Detailed route                                 \--          40
 =============================================  ===========  ======
 
 One RTL change was made after freeze. Run 10's clock-tree report gave the
