@@ -726,11 +726,15 @@ Placement with repair                          53.09 %      39
 Detailed route                                 \--          40
 =============================================  ===========  ======
 
-One RTL change was made after freeze. Run 10's clock-tree report gave the
-worst setup path as the core reset pipeline into the allocator's root gate,
-through the test-mode bypass and ten buffers of the domain's reset tree, more
-than the one gate of section 5. The core gates now take their reset term from
-the flop gate_rst (section 5).
+The RTL has changed four times since freeze, each time for a report or a
+failing test. The core gates take their reset term from the flop gate_rst
+(section 5), because run 10's clock-tree report gave the core reset pipeline
+into the allocator's root gate, through ten buffers of the domain's reset tree,
+as the worst setup path. The allocator copies the register bridge's held access
+(section 1.1) and takes its own copy of the core reset (section 4.4), both for
+setup on the global routes of run 36. The fourth mends the drops, resets and
+register reads described in sections 4.3 and 4.4 and in the interface
+datasheet, section 5 (run 39).
 
 8.2 Regions
 -----------
