@@ -338,7 +338,10 @@ own-checks:
 	@exit 1
 endif
 
-SIGNOFF_DIR = build/signoff
+SIGNOFF_DIR  = build/signoff
+
+# --record on a candidate pass writes runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?=
 
 # Every part runs even when another fails, so that one pass shows every miss,
 # and the target fails if any part did. The own checks run beside the sign-off
@@ -348,7 +351,7 @@ signoff: $(SIGNOFF_FIRST) $(BUILD_DIR)/6_final.gds views
 	$(MAKE) --no-print-directory check-gds || failed="$$failed check-gds"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory own-checks > $(LOG_DIR)/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/demux.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log; \
+	signoff run signoff/demux.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(LOG_DIR)/signoff.log; \
 	tail -n 1 $(LOG_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	wait $$own || failed="$$failed own-checks"; \
 	cat $(LOG_DIR)/own_checks.log; \
