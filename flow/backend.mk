@@ -75,6 +75,12 @@ export ROUTE_ITERATIONS    ?= 10
 export ECO_HOLD_BUFFER_PERCENT ?= 1
 export ECO_ROUTE_ITERATIONS    ?= 10
 
+# ECO_STAGE = 0 takes the routing stage's database to the final stage
+# without the ECO. On run 40 the ECO router stopped twice on pins left
+# without an access point (DRT-1231), in its first and its third iteration.
+export ECO_STAGE    ?= 1
+export FINAL_SOURCE  = $(if $(filter 0,$(ECO_STAGE)),5_3_route,5_4_eco)
+
 # The ECO router held 45.7 GB at eight threads on run 15's database, so it
 # runs at six to leave room for other work on a 47 GB machine.
 export ECO_THREADS             ?= $(if $(filter 1 2 3 4 5,$(ROUTE_THREADS)),$(ROUTE_THREADS),6)
@@ -203,8 +209,8 @@ $(BUILD_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco_route.stamp
 # Final database and stream-out
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/final.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
-	$(STAMP) $@ flow/final.tcl flow/config.mk $(BUILD_DIR)/5_4_eco.odb
+$(STAMP_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_SOURCE).odb FORCE
+	$(STAMP) $@ -set FINAL_SOURCE=$(FINAL_SOURCE) flow/final.tcl flow/config.mk $(BUILD_DIR)/$(FINAL_SOURCE).odb
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.stamp
 	$(TIMED) $(OPENROAD) flow/final.tcl -log $(LOG_DIR)/6_final.log

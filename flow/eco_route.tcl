@@ -123,8 +123,10 @@ while 1 {
         error "eco_route: router stopped: $message"
     }
     foreach {line pin} $pins {
-        set pin [string map {\\ {}} $pin]
         set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "eco_route: no net on $pin"
         }

@@ -5,7 +5,7 @@
 set build   $::env(BUILD_DIR)
 set reports $::env(REPORT_DIR)
 
-read_db $build/5_4_eco.odb
+read_db $build/$::env(FINAL_SOURCE).odb
 set_thread_count $::env(THREADS)
 
 set block [ord::get_db_block]
