@@ -75,10 +75,11 @@ export ROUTE_ITERATIONS    ?= 10
 export ECO_HOLD_BUFFER_PERCENT ?= 1
 export ECO_ROUTE_ITERATIONS    ?= 10
 
-# ECO_STAGE = 0 takes the routing stage's database to the final stage
-# without the ECO. On run 40 the ECO router stopped twice on pins left
-# without an access point (DRT-1231), in its first and its third iteration.
-export ECO_STAGE    ?= 1
+# The final stage takes the routing stage's database. On run 40 the ECO
+# router stopped twice on pins left without an access point (DRT-1231), in
+# its first and its third iteration, so the ECO stage runs between them
+# only with ECO_STAGE = 1.
+export ECO_STAGE    ?= 0
 export FINAL_SOURCE  = $(if $(filter 0,$(ECO_STAGE)),5_3_route,5_4_eco)
 
 # The ECO router held 45.7 GB at eight threads on run 15's database, so it
