@@ -179,7 +179,7 @@ installed `signoff` command, which is the project's sign-off. Only its
 |---|---|
 | `make ci` | The landing checks: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check. This is the test command that CI runs. |
 | `make synth floorplan pdn place` | The flow stages, each saving a checkpoint in `build/demux/` |
-| `make cts groute route eco final gds` | The back-end stages: clock tree with its latency trim and repair, global route with repair and antenna check, detailed route, ECO repair and reroute on the routed database, final database, DEF and netlist, and the GDS |
+| `make cts groute route final gds` | The back-end stages: clock tree with its latency trim and repair, global route with repair and antenna check, detailed route, final database, DEF and netlist, and the GDS (`make eco` with `ECO_STAGE=1` adds the ECO stage) |
 | `make check-gds` | The layer check on the GDS (nothing on M8, M9, V7, V8, V9), after it has passed a tiny clean stream and failed one with an M8 wire |
 | `make check-abstract` | The LEF abstract's pins on their planned sides and in port order, the M7 supply straps over their whole length and the obstructions on M1 to M7, after it has failed an abstract with two pins swapped |
 | `make check-views` | The LEF and slow Liberty read into OpenROAD at a top level of one instance, and the GDS read by KLayout against the abstract's outline and pins |
@@ -202,11 +202,17 @@ above `OVERFLOW_LIMIT` (0.1%) stops the flow at global routing with a message
 that gives the overflow. For a diagnostic pass, `make OVERFLOW_CONTINUE=1`
 carries it into detailed routing without the repairs of the global route
 stage, and sign-off's routing and DRC checks then judge what is left. The
-detailed router stops after `ROUTE_ITERATIONS` (default 10). The ECO stage
-repairs hold with at most `ECO_HOLD_BUFFER_PERCENT` (1%) of the instances in
-new buffers, and its router runs `ECO_ROUTE_ITERATIONS` (10) more
-iterations, at `ECO_THREADS` (six unless `ROUTE_THREADS` is lower), since
-its router held 45.7 GB at eight threads. Signals and the clock tree's
+detailed router stops after `ROUTE_ITERATIONS` (default 10). The final stage
+takes the routing stage's database. With `ECO_STAGE=1` it takes the ECO
+stage's instead, which repairs slew and hold on the routed parasitics with at
+most `ECO_HOLD_BUFFER_PERCENT` (1%) of the instances in new buffers and
+reroutes for `ECO_ROUTE_ITERATIONS` (10) iterations at `ECO_THREADS` (six
+unless `ROUTE_THREADS` is lower). The ECO stage and its scripts
+(`flow/eco.tcl`, `flow/eco_route.tcl`) last ran at commit 2247268, where
+its router stopped on a pin left without an access point (run 40). Give
+every `make` call of a pass the same `THREADS` and `ROUTE_THREADS`, because
+the routing stage's stamp holds its thread count and a different one routes
+again. Signals and the clock tree's
 leaf nets are routed on M2 to M7, and its trunk nets on M5 to M7. OpenROAD
 reads a copy of the trimmed LEF without the kit's Pad layer, because the
 detailed router crashes on M7 wires when Pad follows M7. The delivered trim is the one streamed to GDS and named
