@@ -28,7 +28,9 @@ threads on a faster machine than that of runs 30 to 35. Run 37's row gives
 its trial f after the global route stage's repairs, at four threads. Run 39's
 row gives the RTL with the four port defects mended after the global route
 stage's repairs, at eight threads on a new machine, and row 39b its trial
-b with the longer channel guide.
+b with the longer channel guide. Run 40's figures come from its whole
+sign-off run, with the router's markers after its tenth iteration and the
+placed area of the final database.
 
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================
 Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      Overflow  DRC      Std-cell area (um2)
@@ -73,4 +75,5 @@ Run   What                        Stage       WNS (ps)   TNS (ns)    Hold      O
 38    Setup repair on routes      groute      -74        -4          +2        0.040%    --       --
 39    Port defects, new RTL       groute      -180       -5          +10       0.042%    --       21,256
 39b   Channel guide to the east   groute      -136       -11         +1        0.019%    --       --
+40    Layout of the present RTL   sign-off    -170       -20         -22       0.042%    11,317   22,603
 ====  ==========================  ==========  =========  ==========  ========  ========  =======  ===================
