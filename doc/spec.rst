@@ -115,7 +115,7 @@ Synthesis, flat netlist                    121,659     39
 Placement with repair                      141,188     39
 Clock tree and capped hold repair          147,860     39
 Global route with setup and hold repair    150,040     39
-Detailed route and final database          \--         40
+Detailed route and final database          150,040     40
 =========================================  ==========  ==========
 
 The global route stage has no cell report of its own. Its log gives 150,026
@@ -723,7 +723,7 @@ Stage                                          Utilization  Run
 =============================================  ===========  ======
 Floorplan, 18,182 um2 of cells                 49.07 %      39
 Placement with repair                          53.09 %      39
-Detailed route                                 \--          40
+Detailed route                                 54.69 %      40
 =============================================  ===========  ======
 
 The RTL has changed four times since freeze, each time for a report or a
