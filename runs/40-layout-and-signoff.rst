@@ -73,17 +73,18 @@ added. Its router then stopped 4 minutes into the first iteration::
 
     [ERROR DRT-1231] Pin u_queue_alloc.u_lookup.fetch_base\[35\]_reg/SE does not have access point
 
-The net on that pin was not touched by the repairs. Its kept wire ended
-where a new neighbour left no access point. The router session now clears
+The net on that pin was not touched by the repairs, and whether a new or
+moved neighbour took its access point was not checked. The router session now clears
 the wires of every cell within about a micron of each new, moved or resized
 cell (18,964 more nets on this database) and restarts the router when a pin
 is still left without access (commit 2247268). That took the router through
 its first iteration, at 124,373 markers after 11 minutes, which is more than
 the routing stage's first iteration left (115,118). The first iteration
 worked over the whole field, so on this design an ECO route costs about as
-much as the routing stage. With ``ECO_ROUTE_ITERATIONS=5``, to leave time for sign-off,
-the second iteration ended at 39,849 markers, and the third stopped on
-another untouched pin::
+much as the routing stage. That session was stopped in its first iteration
+and started again with ``ECO_ROUTE_ITERATIONS=5``, to leave time for
+sign-off. Its second iteration ended at 39,849 markers, and the third
+stopped on another untouched pin::
 
     [ERROR DRT-1231] Pin g_lane\[2\].u_lane.u_ce_stage.store_q\[83\]_reg/SI does not have access point
 
@@ -91,8 +92,8 @@ The restart looked the pin up without the escapes in its name and ended the
 stage. The lookup was mended (commit 02a27a8, tried on the routed database),
 but a restart begins the router from its first iteration again, and the
 stop came 28 minutes after the session started. The final stage therefore
-takes the routing stage's database (commit b11facf), and the ECO stage runs only with
-``ECO_STAGE=1``. The layout carries the routing stage's hold misses at FF
+takes the routing stage's database (commit b11facf), and the ECO stage runs
+only with ``ECO_STAGE=1``. The layout carries the routing stage's hold misses at FF
 (-22.5 ps) and the repairs that the ECO would have made are not in it.
 
 3 Sign-off
