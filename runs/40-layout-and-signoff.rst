@@ -77,14 +77,14 @@ The net on that pin was not touched by the repairs, and whether a new or
 moved neighbour took its access point was not checked. The router session now clears
 the wires of every cell within about a micron of each new, moved or resized
 cell (18,964 more nets on this database) and restarts the router when a pin
-is still left without access (commit 2247268). That took the router through
-its first iteration, at 124,373 markers after 11 minutes, which is more than
-the routing stage's first iteration left (115,118). The first iteration
-worked over the whole field, so on this design an ECO route costs about as
-much as the routing stage. That session was stopped in its first iteration
-and started again with ``ECO_ROUTE_ITERATIONS=5``, to leave time for
-sign-off. Its second iteration ended at 39,849 markers, and the third
-stopped on another untouched pin::
+is still left without access (commit 2247268). A session with those wires
+cleared ran past 80% of the first iteration without the stop, and was
+stopped there to start again with ``ECO_ROUTE_ITERATIONS=5``, to leave time
+for sign-off. That session ended its first iteration at 124,373 markers
+after 11 minutes, more than the routing stage's first iteration left
+(115,118). The first iteration worked over the whole field, so on this
+design an ECO route costs about as much as the routing stage. The second
+iteration ended at 39,849 markers, and the third stopped on another untouched pin::
 
     [ERROR DRT-1231] Pin g_lane\[2\].u_lane.u_ce_stage.store_q\[83\]_reg/SI does not have access point
 
