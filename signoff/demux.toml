@@ -158,11 +158,16 @@ from   = ["u_reset_sync_core.reset_pipe_second_reg", "u_reset_sync_fabric.reset_
 reason = "each domain's retimed reset, and the relayed core reset, enter a reset synchronizer in the other domain"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_ce_fifo.write_gray_q[*]_reg", "u_ce_fifo.read_gray_q[*]_reg", "u_reg_bridge_fabric.request_toggle_reg",
-          "u_reg_bridge_core.ack_toggle_reg", "u_core_regs.errors[*]_reg"]
+scheme   = "synchroniser"
+from     = ["u_reg_bridge_fabric.request_toggle_reg"]
 gated_by = ["core_reset_relayed_q_reg"]
-reason = "Gray pointers of the CE FIFO, the request and acknowledge toggles of the register bridge and the sticky error bits each enter a two-flop synchronizer; the bridge's core-side synchronizer is also cleared until the relayed core reset has returned, so that a request left over from before a short core reset is not taken as new"
+reason   = "the bridge's request toggle enters a two-flop synchronizer, which is held clear until the relayed core reset has returned, so that a request left over from before a short core reset is not taken as new"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ce_fifo.write_gray_q[*]_reg", "u_ce_fifo.read_gray_q[*]_reg",
+          "u_reg_bridge_core.ack_toggle_reg", "u_core_regs.errors[*]_reg"]
+reason = "Gray pointers of the CE FIFO, the bridge's acknowledge toggle and the sticky error bits each enter a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
