@@ -115,9 +115,10 @@ gone. The ``crossings`` check failed two items. An entry of scheme other for
 the resets in shift matched nothing, since the check searches only the func
 mode, and the register bridge's core-side synchronizer is cleared by the
 core hold, which takes the relayed-reset flag of the short-reset mend. With
-that entry removed and ``core_reset_relayed_q_reg`` under ``gated_by``,
-``signoff run --only crossings`` passed 6 of 6 items on the same netlist
-(commit 2cc6f0a). The whole run was not repeated.
+that entry removed and ``core_reset_relayed_q_reg`` under ``gated_by`` of
+an entry for the request synchronizer alone, ``signoff run --only
+crossings`` passed 7 of 7 items on the same netlist (commit 4bf1a19). The
+whole run was not repeated.
 
 The table gives the figures of the checks that did not pass.
 
