@@ -118,13 +118,10 @@ Global route with setup and hold repair    150,040     39
 Detailed route and final database          150,040     40
 =========================================  ==========  ==========
 
-The global route stage has no cell report of its own. Its log gives 150,026
-cells after the last hold repair, which is the detailed placer's count and
-leaves out the 14 cells fixed in the clock root row (the core root buffer, the
-eleven core root gates and the two branch buffers of the free clock). With
-them the stage holds 150,040 cells, the 147,860 of the clock tree stage and
-the 2,180 buffers and cloned gates that its repairs added. These counts are
-the planned size of the frozen design. Nothing was added to pad it and no
+The global route stage adds 2,180 repair and hold buffers and cloned gates
+to the clock tree stage's cells, and detailed routing adds none, so its
+count is that of the final database. These counts are the planned size of
+the frozen design. Nothing was added to pad it and no
 function was removed to reach a size.
 
 A queue context holds 76 flops (base, size, write and read pointers, free
