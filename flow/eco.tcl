@@ -55,9 +55,15 @@ proc net_terms {block} {
     return $terms
 }
 
+proc cell_place {inst} {
+    return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
 set masters_before [dict create]
+set places_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set places_before [$inst getName] [cell_place $inst]
 }
 set terms_before [net_terms $block]
 
@@ -120,6 +126,80 @@ puts "eco: $changed nets rerouted, $new_cells cells added, $resized resized"
 
 global_route -end_incremental -allow_congestion
 
+# ----------------------------------------------------------------------------
+# Neighbours of new and moved cells
+# ----------------------------------------------------------------------------
+
+# A kept wire can end on a pin that a new or moved neighbour has left without
+# an access point, and the router then stops (DRT-1231, on run 40's first
+# ECO route). The nets of every cell beside a new, moved or resized one are
+# routed again on their guides.
+proc has_signal_pins {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isSpecial] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin [expr {2 * $row_height}]
+set bins [dict create]
+set moved {}
+foreach inst [$block getInsts] {
+    if {![has_signal_pins $inst]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        dict lappend bins $row,$x $inst
+    }
+    set name [$inst getName]
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne [cell_place $inst]} {
+        lappend moved $inst
+    }
+}
+
+set margin [expr {4 * $row_height}]
+set neighbour_nets [dict create]
+foreach inst $moved {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+        for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+            if {![dict exists $bins $r,$x]} {
+                continue
+            }
+            foreach other [dict get $bins $r,$x] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set neighbour_nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+}
+
+set cleared 0
+dict for {name net} $neighbour_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco: [llength $moved] new, moved or resized cells, wires of $cleared more nets cleared"
+
 # The router runs in a session of its own (flow/eco_route.tcl). With the
 # routed parasitics still loaded, the session held 44.5 GB on run 15's
 # database and was stopped by the kernel.
@@ -129,4 +209,5 @@ set handle [open $reports/5_4_eco_repairs.txt w]
 puts $handle [format "%-28s %8d" "nets rerouted" $changed]
 puts $handle [format "%-28s %8d" "cells added" $new_cells]
 puts $handle [format "%-28s %8d" "cells resized" $resized]
+puts $handle [format "%-28s %8d" "neighbour nets cleared" $cleared]
 close $handle
