@@ -96,6 +96,12 @@ takes the routing stage's database (commit b11facf), and the ECO stage runs
 only with ``ECO_STAGE=1``. The layout carries the routing stage's hold misses at FF
 (-22.5 ps) and the repairs that the ECO would have made are not in it.
 
+The clearing of the neighbours' wires was later moved into the repair
+session, which already holds the cells' places before the repairs (commit
+c0a9dee). Run again on the routed database, that session found the same
+1,550 cells and cleared the same 18,964 nets in 1,726 s. The router session
+was not run again after the move.
+
 3 Sign-off
 ==========
 

@@ -170,9 +170,11 @@ takes the routing stage's database. With `ECO_STAGE=1` it takes the ECO
 stage's instead, which repairs slew and hold on the routed parasitics with at
 most `ECO_HOLD_BUFFER_PERCENT` (1%) of the instances in new buffers and
 reroutes for `ECO_ROUTE_ITERATIONS` (10) iterations at `ECO_THREADS` (six
-unless `ROUTE_THREADS` is lower). The ECO stage and its scripts
-(`flow/eco.tcl`, `flow/eco_route.tcl`) last ran at commit 2247268, where
-its router stopped on a pin left without an access point (run 40). Give
+unless `ROUTE_THREADS` is lower). The ECO stage's scripts stay outside the
+default flow and CI. On run 40's database its repair session
+(`flow/eco.tcl`) last ran at commit c0a9dee, and its router session
+(`flow/eco_route.tcl`) at commit 2247268, where the router stopped on a pin
+left without an access point. Give
 every `make` call of a pass the same `THREADS` and `ROUTE_THREADS`, because
 the routing stage's stamp holds its thread count and a different one routes
 again. Signals and the clock tree's
