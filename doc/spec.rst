@@ -577,7 +577,7 @@ reset terms) and so takes two gates.
 
 Flops that must capture a transfer while their unit is idle stay on the free
 clock, since a gate could not open in time. The gating check counted them on
-the final database of run 15, as grouped below.
+the final database of run 40, as grouped below.
 
 ========================================  ======  =============================
 Ungated flops                             Flops   Reason
@@ -593,22 +593,27 @@ AHB read data                             32      A zero-wait read loads it at
 Request flags of the CE writer, write     14      Note a request from another
 arbiter, core registers and register              unit or domain
 bridges
-Reset and crossing synchronizers          60      Outside scan and gating
+Reset and crossing synchronizers          52      Outside scan and gating
+Reset pipeline flops behind the reset     8       Carry the domain's reset
+synchronizers                                     and load its copies
 Reset copies and gate_rst                 8       Loaded from the reset
                                                   pipeline
+Relayed-reset flag of the register        1       Holds the bridge from a core
+bridge                                            reset until its relay returns
 Wake flops                                17      Enables of the root gates
-Total                                     161     0.81 % of 19,935 flops
+Total                                     162     0.79 % of 20,620 flops
 ========================================  ======  =============================
 
 The skid registers' data flops sit behind gates, so only their valid, ready
-and start flops stay free. Of the 19,935 flops at synthesis, 19,774 (99.19 %)
-are behind clock gates, against the target of at least 90 %. In idle only the
-tree from the pin to the root gates, the branches to these 161 flops and
-leakage remain.
-Idle power is 14.75 % of full-load standard-cell power at SS, the corner of
-the targets (5.061 of 34.319 mW), against the limit of 15 %, and 7.91 % at the
-typical corner (3.253 of 41.122 mW), both on the final database of run 15
-(run 24). Leakage of the LVT cells makes most of the idle cell power at SS.
+and start flops stay free. Of the 20,620 flops of the final database, 20,458
+(99.21 %) are behind clock gates, against the target of at least 90 %. In idle
+only the tree from the pin to the root gates, the branches to these 162 flops
+and leakage remain.
+Idle power is 16.89 % of full-load standard-cell power at SS, the corner of
+the targets (5.902 of 34.947 mW), over the limit of 15 %, and 8.44 % at the
+typical corner (3.468 of 41.100 mW), both on the final database of run 40.
+Leakage makes most of the idle power at SS (5.394 of 5.902 mW, 2.449 mW of it
+in the macros).
 Both figures are measured on the final netlist with the activity of the
 workload run (section 11).
 
@@ -618,20 +623,20 @@ workload run (section 11).
 Every flop except the synchronizers is replaced with an SDFH scan flop by a
 database script, because ``scan_replace`` crashes on ASAP7. Chains are stitched
 by clock domain and never mix domains. The table gives the chains of the final
-database of run 15, each of which shifted a pattern end to end in simulation.
+database of run 40, each of which shifted a pattern end to end in simulation.
 
 +----------------------+----------------+------------------------------------------+
-| Ports                | Clock          | Flops (run 15)                           |
+| Ports                | Clock          | Flops (run 40)                           |
 +======================+================+==========================================+
-| ``scan_in[14:0]``,   | ``core_clk``   | 19,693 in 15 chains of 1,312 or 1,313    |
+| ``scan_in[14:0]``,   | ``core_clk``   | 20,399 in 15 chains of 1,359 or 1,360    |
 | ``scan_out[14:0]``   |                |                                          |
 +----------------------+----------------+------------------------------------------+
 | ``scan_in[15]``,     | ``fabric_clk`` | 169                                      |
 | ``scan_out[15]``     |                |                                          |
 +----------------------+----------------+------------------------------------------+
 
-The 19,862 scan flops leave out the 52 synchronizer flops of the netlist's
-19,914.
+The 20,568 scan flops leave out the 52 synchronizer flops of the final
+database's 20,620.
 
 The core chains are balanced to within 10 % of each other and hold at most
 1,500 flops each. A chain of 1,500 flops shifts in 15 us at 100 MHz. Each chain
@@ -663,7 +668,8 @@ register-file models have other ports.
 The banks have no write mask, and every wmask bit of the register files is tied
 high. The views give 218 ps clock to output and 50 ps setup and hold at the
 typical corner only, so a 10 % derate applies to them at every corner. Macro
-power for IR drop is 4 mW for each bank and 1.5 mW for each smaller macro. These
+power for IR drop is 4 mW for each bank and 1.5 mW for each smaller macro, which
+sign-off adds to the power that the views' Liberty gives for the workload. These
 figures, and every figure derived from them here (macro timing, hold repair,
 power and IR drop), are estimates.
 
@@ -793,8 +799,8 @@ to 371.088 um, the even one from y = 140.304 um and the odd one above it to
 207.504 um. The CE FIFO macro lies against the north core edge at x = 18.320 to
 26.680 um, with a row of at least 14 um to its west. The core clock root buffer
 stands in the middle channel under the central back gap (x = 207.6 um, y =
-116.6 um), with the eleven core root gates beside it between x = 196.9 and
-211.2 um (run 15).
+116.6 um), with the eleven core root gates beside it between x = 194.5 and
+211.2 um (run 40).
 
 The west units do not fit in the west region at the placement density. With
 the placer's padding they come to 17,350 um2, 78 % of the region, so global
@@ -968,21 +974,29 @@ M5         V            Signals, 0.12 um straps in VDD and VSS pairs
 M6         H            Signals, 0.288 um straps in VDD and VSS        7 %
                         pairs at about 10.8 um pitch
 M7         V            Signals, 0.544 um straps in VDD and VSS        12 %
-                        pairs at about 10.8 um pitch, supply pins
+                        pairs at about 10.8 um pitch and one more
+                        pair over the descriptor register files at
+                        the east core edge, supply pins
 =========  ===========  ============================================  ========
 
 Vias between M6 and M7 use a cut pitch that meets the V6 spacing. The M7
 straps are the block's supply pins along their whole length, and the top level
 feeds the block through them.
 
+The regular pitch puts no M7 strap over the two descriptor register files. The
+extra pair (VSS at x = 367.488 um, VDD at x = 368.256 um, 0.544 um wide) lies
+over the edges of their east M5 straps, so that their supply need not run west
+along M6 to the last regular pair. This leaves 35 straps of each net, the last
+pitch being 6.528 um.
+
 The IR budget is 3 % of the supply on each rail (21 mV at the typical 0.70 V),
 at the workload's power with 68.5 mW of macro power (16 banks at 4 mW and three
-smaller macros at 1.5 mW). The first IR figures come from sign-off on run 15,
-which found VSS at 3.30 % (23.1 mV) at the even descriptor register file, over
-the budget, and VDD within it. Its power check gave 152.1 mW on the workload,
-106.9 mW of it in the macros. The strap pitch therefore stays at 10.8 um, and
-the VSS drop is an open item. The drop is an estimate while it
-rests on the macro power figures.
+smaller macros at 1.5 mW) added to what the macros' Liberty gives. On the final
+database of run 40, sign-off's power check gives 151.1 mW on the workload,
+106.7 mW of it in the macros, and the static drop is 1.78 % (12.5 mV) on VDD
+and 1.93 % (13.5 mV) on VSS, both in the north pin channel of column 0 (x =
+120.0 um, y = 162.8 and 163.1 um), within the budget. The strap pitch stays at
+10.8 um. The drop is an estimate while it rests on the macro power figures.
 
 10 Timing budgets
 =================
