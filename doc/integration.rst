@@ -11,14 +11,15 @@ Nemertean-DEMUX integration datasheet
 
 Nemertean-DEMUX is delivered as one flat hard block, ``demux``, built on the
 ASAP7 kit with the metal stack cut at M7. It holds two asynchronous clock
-domains and 19 SRAM macros, and the final database of run 15 (commit
-70c12f7) holds 140,284 cells. Its ports and behaviour are given in the
-interface datasheet, and its budgets and floorplan in the specification.
+domains and 19 SRAM macros, and the final database of run 40 (the RTL of
+commit 27277cd, the flow of commit b11facf) holds 150,040 cells. Its ports and
+behaviour are given in the interface datasheet, and its budgets and floorplan
+in the specification.
 
 The hand-off views are built by make from the routed database. The release
-run has not been made yet, so every measured figure below is run 15's and
-is marked with the run. Run 15 routed signals on M2 to M6 and was not signed
-off. Its timing, routing, IR and DRC misses are recorded with the run.
+run has not been made yet. Every measured figure below is run 40's unless it
+names another run. Run 40 routed signals on M2 to M7 and was not signed off;
+its misses are listed in section 9.
 
 2 Outline and pins
 ==================
@@ -43,7 +44,7 @@ Class                       BLOCK                   Obstructs M1 to M7 whole
 
 Every interface sits on one edge, as the specification, section 8.3, plans.
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. The counts below are those of run 15's abstract.
+south edges. The counts below are those of run 40's abstract.
 
 =======  =====  ======================================================  =====
 Edge     Layer  Ports                                                   Pins
@@ -77,17 +78,17 @@ given in the pin listing of the views (section 8.1). Each signal pin is a
 
 ``VDD`` and ``VSS`` are the block's M7 straps. Each strap is a pin along its
 whole length, from the south edge to the north edge, as listed below for run
-15. The grid has since gained one more pair over the descriptor regfiles at
-the east edge (x = 367.488 to 368.800 um), which brings the count to 35 of
-each and cuts the last pitch to about 6.5 um (run 20).
+40. The last pair lies over the descriptor register files at the east edge
+(x = 367.488 to 368.800 um).
 
 ==================  ============================================
 Item                Value
 ==================  ============================================
 Layer               M7, vertical
 Strap width         0.544 um
-Straps              34 of ``VDD`` and 34 of ``VSS``, in pairs
-Pitch               10.752 to 10.816 um between straps of a net
+Straps              35 of ``VDD`` and 35 of ``VSS``, in pairs
+Pitch               6.528 um between the last two straps of a
+                    net, 10.752 to 10.816 um between the others
 Length              233.28 um, the whole die height
 ==================  ============================================
 
@@ -101,19 +102,20 @@ its own M7 straps onto them at the north and south edges.
 
 Sign-off holds the static drop inside the block to 3 % of the supply on each
 rail (21 mV at the typical 0.70 V). The analysis holds every M7 pin at the
-supply along its whole length and takes 68.5 mW of macro power (an
-estimate, section 7). The drop in the top level's grid up to the pins adds
+supply along its whole length and takes the workload's power, in which 68.5 mW
+of macro power (an estimate, section 7) is added to what the macros' Liberty
+gives. The drop in the top level's grid up to the pins adds
 to the block's own, so the 3 % is the block's share of each rail and the
 top level must keep its own drop within what remains of the chip budget.
 
-Run 15 gave the drops below, both at the even descriptor register file on
-the east edge.
+Run 40 gave the drops below with 151.1 mW of workload power, both in the
+north pin channel of the westmost bank column and within the budget.
 
 ======  ==========  ==========  ==========================================
 Rail    Drop (%)    Drop (mV)   Place (um)
 ======  ==========  ==========  ==========================================
-VDD     2.96        20.8        366.908, 157.248
-VSS     3.30        23.1        366.908, 156.864, over the 3 % budget
+VDD     1.78        12.5        120.042, 162.810
+VSS     1.93        13.5        120.042, 163.080
 ======  ==========  ==========  ==========================================
 
 Because the top level feeds the straps only at their ends (section 3.1), the
@@ -139,22 +141,21 @@ Port            Edge   ``func``     ``shift``   Setup         Hold
 ``fabric_clk``  North  307.2 MHz    100 MHz     98 ps         8 ps
 ==============  =====  ===========  ==========  ============  ============
 
-The insertion delay of each tree is given below, from the slow Liberty view
-of run 15's final database with its routed parasitics (clock tree paths, run
-28) and from the project's clock arrival check (SS, late edge, derates
-applied, parasitics estimated from placement).
+The insertion delay of each tree is given below, from the clock tree paths
+of the slow Liberty view of run 40's final database with its routed
+parasitics, and from the project's clock arrival check on the same database
+(SS, late edge, derates applied, parasitics estimated from placement).
 
 ==============  ======================  ======================================
 Clock           Slow view (ps)          Arrival check (ps)
 ==============  ======================  ======================================
-``core_clk``    462.3 min, 853.7 max    623.0 to 773.8, mean 688.6
-``fabric_clk``  206.8 min, 268.1 max    310.1 to 329.8, mean 320.3
+``core_clk``    53.5 min, 787.6 max     163.4 to 769.3, mean 705.5
+``fabric_clk``  218.1 min, 275.9 max    319.6 to 335.4, mean 325.2
 ==============  ======================  ======================================
 
-The view's range holds the arrival check's registers, and its ends are the
-clock gates near the root and the latest macro clock pins. The fabric clock's
-view ends lie below the check's, and that difference has not been traced
-(section 9).
+The core clock's view range holds the arrival check's registers. The fabric
+clock's view range lies below the check's, and that difference has not been
+traced (section 9).
 
 4.2 Resets
 ----------
@@ -197,9 +198,11 @@ Mode       ``test_mode``  ``scan_en``  Use
 
 Every budget counts from the mean clock arrival at the block's registers,
 not from the clock port. In the written SDC of each mode this reference is
-a register clock pin whose arrival is nearest the mean, and in run 15 these
-were ``g_lane[0].u_lane.u_line_fifo.data_q[81]_reg/CLK`` for ``core_clk``
-and ``u_ce_fifo.head_q[60]_reg/CLK`` for ``fabric_clk``. A top level whose
+a register clock pin whose arrival is nearest the mean. In run 40 these are
+``g_lane[3].u_lane.u_line_fifo.data_q[35]_reg/CLK`` for ``core_clk`` and
+``u_ce_fifo.head_q[13]_reg/CLK`` for ``fabric_clk`` in ``func``, and
+``u_store_path.g_channel[2].u_bank_channel.wake_reg/CLK`` and
+``u_reset_relay_core.reset_pipe_second_reg/CLK`` in ``shift``. A top level whose
 registers are clocked at the same arrival as the block's therefore has the
 budget from its own clock edge to the pin.
 
@@ -227,15 +230,14 @@ section 10.2.
 ======
 
 The block has sixteen scan chains, stitched by clock domain, with the
-lengths and polarities of run 15 given below. The reset and crossing
+lengths and polarities of run 40 given below. The reset and crossing
 synchronizers are outside the chains.
 
 =========  ===================================  ==============  ======  =========
 Chains     Ports                                Clock           Flops   Inverting
 =========  ===================================  ==============  ======  =========
-0, 7       ``scan_in[n]``, ``scan_out[n]``      ``core_clk``    1,312   No
-1 to 6,    ``scan_in[n]``, ``scan_out[n]``      ``core_clk``    1,313   Yes
-8 to 14
+0          ``scan_in[0]``, ``scan_out[0]``      ``core_clk``    1,359   Yes
+1 to 14    ``scan_in[n]``, ``scan_out[n]``      ``core_clk``    1,360   No
 15         ``scan_in[15]``, ``scan_out[15]``    ``fabric_clk``  169     Yes
 =========  ===================================  ==============  ======  =========
 
@@ -243,9 +245,9 @@ To shift, ``test_mode`` and ``scan_en`` are held at 1, ``core_rst_n`` and
 ``fabric_rst_n`` at 1, and both clocks run at 100 MHz. A bit applied to
 ``scan_in[n]`` appears on ``scan_out[n]`` after exactly as many rising edges
 of the chain's clock as the chain has flops, inverted on an inverting chain.
-The longest chain shifts in 13.1 us. Each chain lies in one domain, so the
-two clocks need no phase relation in shift. Run 15 passed a shift
-simulation of the final netlist through all sixteen chains (19,862 flops).
+The longest chain shifts in 13.6 us. Each chain lies in one domain, so the
+two clocks need no phase relation in shift. Run 40 passed a shift
+simulation of the final netlist through all sixteen chains (20,568 flops).
 
 7 Macros
 ========
@@ -267,9 +269,9 @@ rests on them is an estimate, as follows:
 * macro timing (218 ps clock to output, 50 ps setup and hold, derated by
   10 % at every corner), and so the slack of every path through a macro, the
   hold repair at the macro inputs and the block's Liberty views
-* macro power (4 mW for each bank and 1.5 mW for each smaller macro), and so
-  the IR drops of section 3.2 and run 15's power figure of 152.1 mW, 106.9 mW
-  of it in the macros
+* macro power (4 mW for each bank and 1.5 mW for each smaller macro, added
+  to what the views' Liberty gives), and so the IR drops of section 3.2 and
+  run 40's power figure of 151.1 mW, 106.7 mW of it in the macros
 * the GDS inside each macro, which is an empty cell, so DRC and LVS of the
   macros themselves are not covered by the block's stream.
 
@@ -308,11 +310,10 @@ View                   Made by                            Contents
 Each corner is written in a session of its own, because with the slow and
 fast libraries loaded together the fast view takes the slow corner's clock
 to output. The session reads its SPEF back before the model is written,
-since extraction alone leaves the timer without wire parasitics. Run 15's
-slow view had been written so, and its session read +41.8 ps of setup slack
-where the routed report gave -586.6 ps. With the SPEF read back the
-sessions give -529.5 ps of setup and -284.8 ps of hold at SS, and -240.3 ps
-of hold at FF, the routed report's hold figures (run 28). The input drivers are left out of the Liberty views, since the
+since extraction alone leaves the timer without wire parasitics. On run 40's
+database the sessions give -170.0 ps of setup and -12.8 ps of hold at SS, and
+-22.5 ps of hold at FF, the routed report's figures. The input drivers are
+left out of the Liberty views, since the
 timing model would add the driver's delay to every input arc and the top
 level brings drivers of its own.
 
@@ -338,23 +339,23 @@ so the two copies describe the same layout.
 
 ``make check-views`` reads the views back as integration would, after
 ``make check-abstract``. The results below are those of both targets on the
-views that ``make views`` built from run 15's final database.
+views that ``make views`` built from run 40's final database.
 
 ===============================  ============================================
-Check                            Run 15
+Check                            Run 40
 ===============================  ============================================
 Abstract against the pin plan    549 signal pins on their planned edges and
                                  layers, lanes 0 to 3 from north
-Abstract supply pins             34 VDD and 34 VSS straps on M7, each the
+Abstract supply pins             35 VDD and 35 VSS straps on M7, each the
                                  full die height
 Abstract obstructions            Whole outline on M1 to M7, and no layer
                                  outside the trim
-Abstract with two ingest pins    Fails, lane 1 above lane 0
-swapped
+Abstract with two ingest pins    Fails, lane 1 above lane 0 and lane 3
+swapped                          above lane 2
 Abstract and slow Liberty        551 pins in both, all 549 signal pins
 linked under a one-instance top  connected, ``report_checks`` finds setup
                                  and hold paths in both clock groups
-GDS in KLayout                   One top cell ``demux`` of 180 cells, outline
+GDS in KLayout                   One top cell ``demux`` of 214 cells, outline
                                  equal to the abstract's, 551 pin labels
                                  each on its pin's layer inside its shape
 GDS against the swapped          Fails on the labels of the two pins
@@ -371,12 +372,19 @@ the Liberty arcs are there, not that the budgets are met.
 
 The items below are open for the release run:
 
-* The VSS drop of run 15 is 3.30 %, over the 3 % budget, at the descriptor
-  register files, and it assumes pins held along the whole strap. The M7
-  pair added over them gives 1.77 % on run 15's database with its grid
-  rebuilt (run 20), and no routed pass with it has been signed off.
-* The slow view's clock tree paths for ``fabric_clk`` (206.8 to 268.1 ps)
-  lie below the arrival check's 310.1 to 329.8 ps, which is untraced.
+* Run 40 is not signed off. It misses setup by 170.0 ps at SS (468
+  endpoints) and hold by 22.5 ps at FF, 14.5 ps at TT and 12.8 ps at SS. Its
+  routing has 2,183 shorts, DRC 1,205 markers in the judged rules and LVS 318
+  shorts, one of them between VDD and VSS. At SS 3,465 pins exceed the slew
+  limit, the ``core_clk`` port registers' skew is 109.5 ps against 58.1 ps,
+  and idle power is 16.89 % against 15 % (specification, section 5).
+  Sign-off's comparison of the final netlist with the RTL proves all 234
+  outputs equal, but over random cycles it finds the next states of 665
+  registers and 7 inputs of the CE FIFO macro different, which has not been
+  traced. The final netlist passes the gate-level bench and its equivalence
+  check with the synthesized netlist.
+* The slow view's clock tree paths for ``fabric_clk`` (218.1 to 275.9 ps)
+  lie below the arrival check's 319.6 to 335.4 ps, which is untraced.
 * The stream carries the six placement blockages of the back-to-back bank
   gaps as shapes on GDS layer 26/0, a layer that the kit's layer map does
   not name. The KLayout reader makes them from the DEF's blockages.
