@@ -102,11 +102,10 @@ its own M7 straps onto them at the north and south edges.
 
 Sign-off holds the static drop inside the block to 3 % of the supply on each
 rail (21 mV at the typical 0.70 V). The analysis holds every M7 pin at the
-supply along its whole length and takes the workload's power, in which 68.5 mW
-of macro power (an estimate, section 7) is added to what the macros' Liberty
-gives. The drop in the top level's grid up to the pins adds
-to the block's own, so the 3 % is the block's share of each rail and the
-top level must keep its own drop within what remains of the chip budget.
+supply along its whole length and takes the workload's power with the macro
+power of section 7. The drop in the top level's grid up to the pins adds to
+the block's own, so the 3 % is the block's share of each rail and the top
+level must keep its own drop within what remains of the chip budget.
 
 Run 40 gave the drops below with 151.1 mW of workload power, both in the
 north pin channel of the westmost bank column and within the budget.

@@ -990,8 +990,7 @@ along M6 to the last regular pair. This leaves 35 straps of each net, the last
 pitch being 6.528 um.
 
 The IR budget is 3 % of the supply on each rail (21 mV at the typical 0.70 V),
-at the workload's power with 68.5 mW of macro power (16 banks at 4 mW and three
-smaller macros at 1.5 mW) added to what the macros' Liberty gives. On the final
+at the workload's power with the macro power of section 7. On the final
 database of run 40, sign-off's power check gives 151.1 mW on the workload,
 106.7 mW of it in the macros, and the static drop is 1.78 % (12.5 mV) on VDD
 and 1.93 % (13.5 mV) on VSS, both in the north pin channel of column 0 (x =
